@@ -1,0 +1,434 @@
+Dispatcher and Event Builder
+============================
+
+The dispatcher (``rtl/dispatch/dispatcher.sv``) stores the converted frames
+of the four links, closes each event, assigns its seeds to the eight scan
+engines, merges the results of split candidates and issues the survivors to
+the four fit engines. It runs in the processing domain. The rules it follows
+are those of the specification (event building, caps, candidate order, seeds
+and tests, work assignment, merge and fit issue). This section describes how
+the RTL carries them out and what bounds its schedule.
+
+Times are processing cycles after the slot reference *E* of the event
+(``slot_pos`` counts the same cycles within a slot).
+
+========================== ======================= ==================================================
+Unit                       File                    Function
+========================== ======================= ==================================================
+Frame stage (one per link) ``dispatch_frame.sv``   caps, stub writes, candidate directory, frame status
+Seed filter (one per link) ``dispatch_filter.sv``  beam-spot check of every seed, directory writes
+Walk                       ``dispatch_walk.sv``    work assignment, engine descriptors
+Emitter                    ``dispatch_emit.sv``    parts to the engine FIFOs
+Merge                      ``dispatch_merge.sv``   result payloads, split candidates, fit issue
+Top                        ``dispatcher.sv``       close, event bookkeeping, counters
+========================== ======================= ==================================================
+
+The parameter ``D_ENGINE`` (default 10) is the scan engine's result latency.
+
+Frame storage
+-------------
+
+Each link has its own frame stage. A header item opens a frame in slot tag
+*v* mod 4, where *v* is the header's event number. Stubs are checked against
+the caps in link order, and a kept stub is written one cycle later to every
+engine's bank of the link at address ``{slot tag, a}``. Inner stubs take
+*a* = 0, 1, 2 and so on, outer stubs *a* = 127, 126 and so on, each in link
+order. A dropped stub is not written. Stubs with a layer above 5 are neither
+kept nor counted, since the receiver marks such a frame bad.
+
+When a candidate ends (at the next candidate header or at the frame end), it
+goes to the link's seed filter, and the filter writes its directory entry once
+every seed is checked. The directory holds 4 tags of 16 entries per link, in two
+block RAM copies: one is read by the walk and one by the emitter, which read at
+the same time. A third memory per link holds the candidate's seed mask (bit *s*
+set when seed *s* of the full seed list passes) for the emitter.
+
+========== ===== ============================================================
+Field      Bits  Content
+========== ===== ============================================================
+ab         4     kept stubs on layers 0 and 1
+c          3     kept stubs on layer 2
+n          5     kept stubs, inner and outer
+outer      1     all three outer layers present (seed types 12 and 02)
+capped     1     a stub was dropped by the caps
+p1         5     passing seeds of type 01, 0 for a candidate without work
+p2         6     passing seeds of types 12 and 02
+charge     10    ``ab + c`` loads plus the tests of the passing seeds,
+                 ``p1 (n - ab) + p2 (n - ab - c)``
+========== ===== ============================================================
+
+A candidate has work when ``p1 + p2`` is above 0, which needs five distinct
+layers and a passing seed.
+
+The frame end stores the frame status of its tag: event number, good
+(``frame_ok`` and no more than 15 candidates), candidate count, count of
+candidates with five or more layers, dropped stubs, capped candidates and a
+capped flag. The frame is marked done only if its event number is the one
+expected at its end (``slot_event`` before ``slot_pos`` 24 and ``slot_event +
+1`` from then on). A frame numbered one event ahead therefore stays not done,
+and the later event finds its sector missing unless a frame of its own replaces
+it. A header whose tag belongs to an event that is still being scanned (from
+its close to cycle 172) is a wrong frame. It is followed to its end, so that it
+is counted, but nothing of it is stored.
+
+Seed filter
+-----------
+
+Each link has a filter that checks the seeds of its candidates in link order.
+While a candidate arrives, its kept inner stubs (``r`` and ``z``) are written
+into one of four slots of a small distributed memory, by layer and index. When
+the candidate ends, its counts join a 16-entry queue. If the filter is on
+(``z0_max`` not ``16'hFFFF``) and the candidate has five layers, it keeps its
+slot until its rows are issued, and the next candidate takes the next slot.
+
+The filter runs one row per cycle: one stub of the lower seed layer against the
+first four stubs of the upper layer, in four check units. The rows are the
+stubs of layer 0 for type 01, of layer 1 for type 12 and of layer 0 for type 02,
+which is the order of the full seed list. A check unit computes exactly the
+specification's test in the form ``|z1 r2 - r1 z2| <= z0_max |r2 - r1|``, which
+is the same integer as ``z1 dr - r1 dz``. A candidate
+without seeds to check takes one empty row, so every candidate leaves the
+queue in order.
+
+=========== ================================================================
+Stage       Work
+=========== ================================================================
+issue       row and phase of the queue head read from the slot memory
+1           ``z1 r2``, ``r1 z2``, ``z0_max r2`` and ``z0_max r1``
+2           ``num = z1 r2 - r1 z2`` and ``d = z0_max (r2 - r1)``
+3           pass bit of each column from the signs of ``d - num`` and
+            ``d + num``, so no absolute value is formed
+4           pass bits placed into the seed mask at the running seed number,
+            ``p1`` and ``p2`` counted
+output      directory entry and mask written, charge from ``p1`` and ``p2``
+=========== ================================================================
+
+A candidate that finds the queue empty issues its first row in the cycle it
+ends, and a candidate with *R* rows is written ``R + 3`` cycles after that.
+The four column units share the product ``z0_max r1``, so a filter uses 13
+MULT18X18D and the four filters 52. With the filter off every candidate takes
+one empty row, its passing counts are the seed counts ``ab`` and ``(a + b) c``
+and its mask has the lowest ``p1 + p2`` bits set.
+
+A candidate of ``a`` rows of type 01 and, with outer seeds, ``b + a`` more rows
+has fewer rows than items on the link (its header and stubs), so the filter
+keeps up with the link on average. A slot is freed when the candidate's last
+row is issued and a queue entry when the candidate is written. The RTL asserts
+in simulation that no fourth candidate with seeds waits for a slot and that the
+queue never fills.
+
+``z0_max`` arrives on the ``cfg_wr`` port, which the top level connects to
+the registered window table bus of the scan engines. The dispatcher takes the
+write at offset ``0x40`` (bus word ``0x02040``), which the engines ignore. The
+value keeps through ``rst`` and comes up as ``16'hFFFF`` at configuration.
+
+Close
+-----
+
+The frame status of the closing tag (``slot_event`` mod 4) is taken at
+``slot_pos`` 23, and the event closes at ``slot_pos`` 24. A sector is valid if
+``slot_run`` and its ``link_locked`` are high and its frame for ``slot_event``
+is done and good. A frame that ends after cycle 22 is therefore missing. The
+close budget of the specification leaves the last item at cycle 22, so this
+costs nothing. An event is accepted when ``slot_run`` is high at the close,
+even with every sector empty. ``scan_start`` is high in cycle 55 of every
+accepted event.
+
+The walk and the emitter start when the seed filters of all links have written
+every candidate of the closing tag, in the cycle after the last directory
+write. The directory passes a write to a read of the same address in the same
+cycle, so the walk's first read already sees it. With the filter off this is
+cycle 27 for a frame that ends in cycle 22. With the filter on it is ``R + 4`` cycles after the end of the latest candidate with *R* rows
+to check, cycle 38 when every link ends on a candidate of four stubs per inner
+layer in cycle 22 (case ``filter_late``).
+
+Work assignment
+---------------
+
+The walk finds, for each engine, the first and last candidate it works on and
+the seeds of the pieces at both ends. It produces exactly the assignment of
+the specification. It counts seeds over the passing seeds only, with ``p1``
+and ``p2`` in place of the seed counts, so its arithmetic is the one of an
+unfiltered walk. Each part is charged its inner stub loads ``n = a + b + c``
+and its tests. Candidates
+without work are passed over, and rounds (candidate *r* of every link) without
+work are skipped by the fetch.
+
+Round fetch
+~~~~~~~~~~~
+
+The walk reads one round per cycle from the four directory copies. A round with
+work is claimed as soon as a one-round holding slot is free, and the walk takes
+it from the directory output or from the slot when it pops the current round.
+The next read therefore never depends on a walk step, and a round with work is
+ready whenever the walk pops. In each round it
+derives for every position the seed counts, the tests per seed
+(``t1 = c + o`` for type 01, ``t2 = o`` for the outer seeds) and the prefix of
+the charges within the round. Round 0 is read in the cycle before the walk
+starts, and the walk takes its first step one cycle after its start.
+
+Steps
+~~~~~
+
+The walk keeps a headroom ``H``: the charge that the current engine can still
+take, counted from the start of the current round. Each cycle it takes one of
+three steps.
+
+A
+   For every position from the current one, compare the prefix charge with
+   ``H``. All candidates up to the first one that does not fit go to the
+   current engine. If all fit, the round is done and ``H`` drops by the round's
+   charge. Otherwise the candidate *f* that does not fit is a boundary, and the
+   budget left for its seeds, ``R = H - prefix(f - 1) - n``, is looked up in
+   the fit table (below).
+
+B
+   The piece of *f* on the current engine is the largest number of whole
+   seeds that fits in ``R``. On engine 7 the next seed is cut to the
+   remaining tests. The engine is closed and *f* continues on the next engine.
+   If its remaining charge fits there, the same step checks the rest of the
+   round against the new engine. If another candidate *g* of the round does
+   not fit, the step also looks up the budget of *g*, and the next step is B
+   for *g*. Otherwise the round is done.
+
+C
+   A candidate that does not fit even on a fresh engine takes one engine per
+   step. The seeds that fit on a fresh engine come from the fit table, read
+   one step ahead, including the case where the piece moves from type 01 to
+   outer seeds.
+
+The fit table is a ROM of 3072 entries: for ``t`` tests per seed (0 to 23)
+and ``r`` cycles (0 to 127) it gives ``q = floor(r / t)`` and ``q t``. It takes
+three block RAMs and is read on two ports. A boundary reads it once for ``R``,
+and once for each fresh engine.
+
+Every engine gets a descriptor: its first candidate (compact round index,
+position, first seed, tests of that piece), its last candidate (position, end
+seed, tests), the split identity of both end pieces and the cut. The walk also
+records which engine holds the last-finishing part of each split candidate,
+one cycle after the candidate is complete.
+
+Parts
+~~~~~
+
+The emitter turns the descriptors into ``part_t`` records, one part per
+cycle. It picks the engine whose next part starts first (smallest charge
+delivered so far) among those whose next part is known. A part is known once
+its engine is closed or the walk has given that engine a later candidate. It
+reads the round table (a small memory that the walk fills with the round
+number, positions with work, order base and stub base of each round) and the
+directory and the seed mask, and builds the part in three cycles. Each engine has at most one
+part in flight, and a part is offered only while ``part_ready`` is high.
+
+``part.truncated`` marks a part whose last seed is cut. ``part.last_part``
+marks the last part of a candidate, including one after which the work is cut.
+``part.event_end`` marks the last part of the engine for the event.
+The walk gives each piece as a range of passing seeds (first and end). The
+emitter finds the positions of the first and the last of them in the
+candidate's seed mask, which gives ``first_seed`` and ``num_seeds``, and
+``part.seed_mask`` is the candidate's mask within that range. ``base_inner``, ``n_inner``, ``outer_base`` and ``n_outer`` place
+the candidate's stubs in the bank buffer.
+
+Worst-case delivery
+~~~~~~~~~~~~~~~~~~~
+
+A part must be accepted by cycle 55 plus its engine's charge before it. A part
+known at the end of walk step *T* is picked at *T* + 1 and is offered in
+cycle *T* + 4, so the first part of an engine must be known by cycle 51.
+
+The bound below was derived for a walk that starts at the close and steps from
+cycle 25, which leaves 27 steps. The walk now waits for the seed filter (see
+`Close`_), which costs 3 cycles with the filter off and up to 14 with the
+filter on, so the bound no longer holds in the worst case. An event of 60
+small candidates whose latest frame ends in cycle 22 with one link ending on
+a candidate of twelve inner stubs would need about 26 steps from cycle 38.
+Meeting the schedule for every event needs a filter that checks the seeds as
+the stubs arrive and a walk that takes fewer steps, and neither is built. Case
+``worst_order`` keeps 3 cycles of slack with the filter off and ``filter_late``
+none with the filter on, and case ``filter_search``, an event that a search
+found, offers the first part of engine 3 one cycle late. The late part is
+counted as a schedule fault.
+
+The steps up to the point where the first part of engine 7 is known are
+bounded by counting them by kind:
+
+======================================================== ============
+Steps                                                    At most
+======================================================== ============
+First A step of a round, or one skip of an empty round   15
+B or C step, each closes one engine                      7
+A step back into a round after a continued candidate     3
+Step that makes the first part of engine 7 known         1
+Total                                                    26
+======================================================== ============
+
+A B step that finds the next boundary in the same round goes on to it
+directly, so a round costs one A step however many boundaries it holds. Only
+a continued candidate (a B step followed by C steps) can bring the walk back
+into its round, and each such candidate closes at least two engines, so there
+are at most three of them before engine 7. The step in which an engine is
+closed can also make the first part of the next engine known, so at most two
+first parts become known in one step. The emitter serves first parts before
+any other and offers the second of them one cycle later.
+
+Counted from cycle 25, the 26 steps end by cycle 50, and the first part of engine 7 is offered by
+cycle 54, one cycle before it is needed. When the step that closes engine 6
+also makes the first part of engine 7 known, the last row of the table is not
+needed, the two first parts are known by cycle 49 and are offered by cycles 53
+and 54.
+
+Later parts have more room. Every part of an engine starts at least 5 cycles
+after the one before it (it loads at least 2 inner stubs and runs at least 3
+tests), while the walk makes at least one more part known per step. The
+emitter offers one part per cycle from cycle 26, and at most 8 + 1.6 *x* parts
+are due by cycle 55 + *x* (eight engines that run 5-cycle parts), against
+26 + *x* offered. This holds for *x* up to 30. Beyond that only an event whose
+60 candidates give every engine six or more 5-cycle parts comes within three
+parts of the bound, and that case is not proven. The 16-entry part FIFO of
+each engine is what the emitter relies on there.
+
+The RTL asserts in simulation that every part is offered in time, and a late
+part is counted as a fault (``count_inc[15]``). A search for slow events
+(``tb/unit/dispatch/walk_search.py``) mutates candidate shapes within the link
+limits and runs each event through the testbench. Its results are in the run
+records.
+
+Merge
+-----
+
+The engines return one result per part in cycle ``65 + end`` (``D_ENGINE`` =
+10 in the scan engine section), where *end* is the engine's charge after the
+part. A candidate is ready at ``68 + end`` of its last-finishing part, three
+cycles later. Because the results of one event never overlap those of the
+next (the last arrives by cycle 169, the first of the next event by cycle 181),
+the merge needs one set of working state.
+
+Each engine's results come in the order of its parts, so a part record FIFO
+per engine (32 entries of payload address, split identity and end charge)
+tells the merge which part a result belongs to. The payload of a result
+(stubs, mask, order, sector, index: 324 bits) goes into a holding register of
+its engine and from there into the payload memory, addressed by event parity
+and part number.
+
+Split candidates
+~~~~~~~~~~~~~~~~
+
+For every split candidate the merge keeps the best part so far: highest class,
+and the lowest engine among equal classes. This is the class rule of the
+specification taken in engine order, so the parts may arrive in any order.
+Parts of one candidate that arrive in the same cycle are compared with each
+other first. When the last-finishing part arrives, every part has arrived and
+the winner is known. A part of class 0, and a part that is already beaten, is
+never written to the payload memory.
+
+Drain
+~~~~~
+
+A part can be as short as 5 cycles (2 inner stub loads and 3 tests), and the
+cut part on engine 7 as short as 3, so eight engines can return more than one
+payload per cycle for a while. The payload memory is therefore split into two
+banks of nine block RAMs, one for engines 0 to 3 and one for engines 4 to 7,
+each with its own drain. Each drain takes one payload per cycle, earliest due
+first. A payload is due 5 cycles after it arrives (3 on engine 7), because the
+engine's next result can overwrite it then. Four engines return at most four
+payloads in any 5 cycles, and five once per event when the cut part of engine
+7 follows 3 cycles after the part before it, so each drain keeps up. A payload
+that is overwritten before it is drained is counted as a fault.
+
+Fit issue
+---------
+
+When a candidate's last-finishing part arrives and its winner has a class
+above 0, it is a survivor. After one cycle in a stage register it is written
+into a FIFO of its final engine (32 entries of payload address, class, capped
+and truncated). The issue logic treats the stage as the next FIFO entry. A group FIFO per
+event parity (64 entries) records, for every cycle with survivors, which
+engines got one and their ready cycle (arrival + 3). Survivors that arrive in
+the same cycle share the ready cycle and leave in engine order, which is the
+candidate order.
+
+Issues go out only on the event's grid, cycles 100, 104 and so on to 204.
+In every cycle two cycles before a grid slot, the first survivor of the oldest
+group is taken if its ready cycle is not later than the slot. Taking the head
+at every grid slot where it is ready gives exactly the first free grid slot at
+or after each survivor's ready cycle, in the order of the specification. The
+fit engine of grid slot *k* is ``(27 v + k) mod 4``, formed as ``3 v + k``
+modulo 4 from the two low bits of the event number *v* that the merge keeps at
+the close.
+
+In the cycle before the issue the payload memory is read. If the winner's
+payload is still in its holding register, it is taken from there instead (and
+drained in the same cycle), so a survivor issued at its ready cycle needs no
+memory write first. In the issue cycle ``fit_valid`` is high for the slot's
+fit engine with ``fit_cand``. ``fit_cand.stub[k].layer`` is *k* where the mask has layer *k*
+and 0 elsewhere. At cycle 205 the survivors left are not fitted: they are
+counted and dropped from the FIFOs.
+
+``info_valid`` is high in cycle 208 of every accepted event, with the event's
+slot tag and number, the empty sectors, whether a candidate was truncated or
+capped, and the survivors not fitted (at most 60).
+
+Counters
+--------
+
+``count_inc[i]`` is high for one cycle per event of kind *i*. Events that
+occur together are queued and given out one per cycle.
+
+===== ====================================================================
+Bit   Event
+===== ====================================================================
+0     stub dropped by the caps, in the sectors of an accepted event
+1     candidate capped, in the sectors of an accepted event
+2     candidate truncated with part of its work done
+3     candidate with work that got no part because of the cut
+4     survivor not fitted
+5     frame that ends with an event number other than expected
+6     sector empty at a close because its link is not locked
+7     sector empty because its frame is missing or incomplete
+8     sector empty because its frame is bad
+9     event accepted
+10    close with ``slot_run`` low
+11    survivor
+12    track issued to a fit engine
+13    part delivered to a scan engine
+14    candidate with fewer than five layers in an accepted event
+15    schedule fault: late part, late or overwritten payload, walk or
+      emitter still busy or not started at the next close
+===== ====================================================================
+
+The expected event number of a frame end is ``slot_event`` before
+``slot_pos`` 24 and ``slot_event + 1`` from then on. Bits 0 and 1 are given
+out from the close of the event through a pending count of up to 1,023. Four
+frames can drop up to 264 stubs in one event while one pulse leaves per cycle,
+so a long run of such events would overflow the count.
+
+Reset
+-----
+
+``rst`` clears the frame status of every tag, the seed filter queues, the
+walk, the emitter, the merge FIFOs and the event state. ``z0_max`` keeps its
+value. Directory and payload memories keep their
+contents, but nothing reads them before new frames arrive. A header in the
+first cycle after the reset opens a frame. No event is accepted before a
+close that finds complete frames received after the reset.
+
+Resources
+---------
+
+The dispatcher is far above the planned 2,600 LUTs and 12 block RAMs and above
+the target of about 5,000 LUT sites. The figures of the last synthesis and
+placement are in ``runs/ooc-dispatch.md`` (about 29,900 LUT sites, 12,200
+flip-flops, 29 block RAMs and 52 multipliers, 39 to 41 MHz). Most of the logic is the payload
+path of the merge (a 324-bit, 8-to-1 drain, the bypass and eight holding
+registers), the split merge, the walk and the four seed filters.
+
+=================== ===============================================
+Block RAM           Use
+=================== ===============================================
+8                   candidate directory, two copies of 4 links
+3                   fit table
+18                  payload memory, two banks of 256 x 324
+=================== ===============================================
+
+The seed masks (4 links of 64 x 48 bits), the filters' stub slots and queues
+and the part and survivor FIFOs are in distributed memory.

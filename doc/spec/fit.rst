@@ -1,0 +1,474 @@
+Track Fit
+=========
+
+Each of the four fit engines (``fit_engine``) takes a track candidate of five
+or six stubs from the scan, fits a weighted straight line in r-phi (phi
+versus r) and in r-z (z versus r), removes the stub with the largest weighted
+r-phi residual once, fits again and computes three chi-squares. It follows
+the linear regression fitter of the seed filter and linear regression fitter
+poster, with the r-z fit taken over the inner (PS) layers only, as in the
+poster. An engine accepts one candidate every 16 processing cycles and gives
+its ``fitres_t`` exactly 56 cycles after the candidate.
+
+This section gives the integer arithmetic exactly. A model that follows it
+step by step gives the same bits as the RTL for every input, including
+inputs that no real track produces.
+
+Notation
+--------
+
+All values are integers of unlimited width unless a width is given.
+
+* ``v >> s`` is an arithmetic right shift (rounding toward minus infinity)
+  when ``s >= 0`` and the exact left shift ``v << -s`` when ``s < 0``.
+* ``sat_n(v)`` limits *v* to the *n*-bit two's complement range, -2^(n-1)
+  to 2^(n-1) - 1.
+* ``bitlen(v)`` of a positive *v* is the number of bits up to and including
+  its leading one, so ``2^(bitlen(v)-1) <= v < 2^bitlen(v)``.
+* ``|v|`` is the magnitude, and ``|-131072|`` is 131072.
+
+Rounding is always by truncation through ``>>``. Where a step rounds half
+up, the half is added explicitly in the formula.
+
+Inputs
+------
+
+The candidate (``tcand_t``) carries up to six stubs, one per layer, indexed
+by layer *L* (0 to 5), and ``mask`` tells which are present. The stub's own
+``layer`` field is not used. A layer is *used* when its ``mask`` bit is set.
+Layers 0 to 2 are inner and 3 to 5 outer.
+
+============ ======== ===================
+Stub field   Width    LSB
+============ ======== ===================
+``r``        14 u     2^-7 cm
+``phi``      16 s     2^-15 rad
+``z``        15 s     2^-6 cm
+``bend``     5 s      half strip
+``mtype``    1        module type
+============ ======== ===================
+
+The reference layer *Lc* is the lowest used layer, and ``phi_c`` and ``z_c``
+are its ``phi`` and ``z``. Both are 0 when ``mask`` is 0. For every layer *L*,
+used or not::
+
+    x[L] = r[L] - 8192                     (14 s, r about R0 = 64 cm)
+    y[L] = sat_16(phi[L] - phi_c)          (16 s, phi LSBs)
+    u[L] = z[L] - z_c                      (16 s, z LSBs, never saturates)
+
+Weights
+-------
+
+Each stub reads one weight word and one scale word from the weight table at
+index::
+
+    bucket  = min(|bend|, 15) >> 1                      (0 to 7)
+    index   = {mtype, L[2:0], bucket[2:0]}              (7 bits)
+
+============ ======== ======================= ==============================
+Value        Width    Word                    Use
+============ ======== ======================= ==============================
+``w[L]``     16 u     weight word, 15:0       r-phi fit weight
+``v[L]``     16 u     weight word, 31:16      r-z fit weight
+``sp[L]``    16 u     scale word, 15:0        r-phi residual scale
+``sz[L]``    16 u     scale word, 31:16       r-z residual scale
+============ ======== ======================= ==============================
+
+A scale is the inverse resolution, ``s = 2^16 / sigma`` with sigma in input
+LSBs, and a weight is normally ``s^2 / 2^16``. The engine does not check that
+relation, and both tables are used exactly as loaded.
+
+Before the sums, the weights of each plane are shifted left by a common gain
+so that the largest is at least 2^15. A common scale leaves the real-valued
+fit unchanged, and it keeps the per-stub products precise for low-momentum
+tracks whose weights are all small::
+
+    gain_phi = 16 - bitlen(OR of w[L] over the used layers)      (0 if all are 0)
+    gain_z   = 16 - bitlen(OR of v[L] over the used inner layers)    (0 if all are 0)
+
+Both gains are set once from the input ``mask`` and kept for the refit.
+
+Line fit
+--------
+
+The same procedure ``FIT`` solves every fit. Its inputs are a set of layers,
+a weight per layer ``c[L]`` (``w`` or ``v``), the gain *g*, the abscissa
+``x[L]``, the ordinate ``o[L]`` (``y`` or ``u``) and three exponents ``ex``,
+``ey`` and ``ew``. It returns the slope *m* and the intercept *b* at r = 64 cm::
+
+    o[L] ~ b / 4 + m * x[L] / 2^14
+
+so *m* has an LSB of 2^-14 ordinate LSBs per r LSB and *b* an LSB of 1/4
+ordinate LSB.
+
+Exponents
+~~~~~~~~~
+
+The exponents count the magnitude bits of the largest abscissa and ordinate.
+The weight exponent ``ew`` scales the weight sum. All three are set once per
+plane and used by the first fit and the refit alike::
+
+    ex = bitlen(OR of mb(x[L]))            (0 to 13)
+    ey = bitlen(OR of mb(o[L]))            (0 to 15)
+    ew = max(0, bitlen(S0) - 17)           (0 to 2)
+
+    mb(v) = v for v >= 0, and ~v (that is -v - 1) for v < 0
+
+For r-phi (``ex_phi``, ``ey_phi``, ``ew_phi``) the OR runs over the used
+layers with the ordinate ``y``, and ``S0`` is the first fit's weight sum. For
+r-z (``ex_z``, ``ey_z``, ``ew_z``) the OR runs over the used inner layers
+with the ordinate ``u``, and ``S0`` is the sum of ``v << gain_z`` over the
+used inner layers, before any removal. ``bitlen(0)`` is 0. Because the refit
+drops at most one stub, its sums stay within the range of these exponents.
+
+Sums
+~~~~
+
+Each abscissa and ordinate is first scaled up to a fixed range, so that the
+sums can be normalized by fixed shifts. For every layer of the set::
+
+    xs   = x[L] << (14 - ex)               (-2^14 <= xs < 2^14)
+    os   = o[L] << (16 - ey)               (-2^16 <= os < 2^16)
+    cw   = c[L] << g                       (16 u)
+    a    = cw * xs                         (31 s)
+    as   = a >> 13                         (18 s, |as| <= 131070)
+    S0  += cw
+    S1  += a
+    S2  += as * xs
+    Sy  += cw * os
+    Sxy += as * os
+
+The sums are exact. The RTL forms the first fit by accumulation and the refit
+by subtracting the removed stub's own terms, which gives the same integers.
+
+Normalization
+~~~~~~~~~~~~~
+
+::
+
+    N0  = S0 >> ew
+    N1  = S1 >> (ew + 14)
+    N2  = sat_18(S2 >> (ew + 15))
+    Ny  = Sy >> (ew + 16)
+    Nxy = sat_18(Sxy >> (ew + 17))
+
+``N0``, ``N1`` and ``Ny`` always fit 18 bits, because ``S0 < 2^(17+ew)``,
+``|xs| <= 2^14`` and ``|os| <= 2^16``. ``N2`` and ``Nxy`` can exceed the
+range by a few LSBs through the truncation of ``as`` and are saturated.
+
+Determinant and numerators
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    D = N0 * N2 - N1 * N1
+    P = N0 * Nxy - N1 * Ny
+    Q = N2 * Ny - N1 * Nxy
+
+If ``D <= 0`` the fit is degenerate, and ``m = 0`` and ``b = 0``. Otherwise
+the steps below follow.
+
+Reciprocal, slope and intercept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*D* is normalized to 17 bits, and its reciprocal ``y0`` is read from a fixed
+table of 1024 entries. The numerators are scaled by the same exponent,
+multiplied by ``y0``, and then corrected by one Newton step ``t``, which is
+the same as multiplying by the refined reciprocal ``y0 * t / 2^16``::
+
+    e  = bitlen(D) - 1                     (0 to 33)
+    dn = D >> (e - 16)                     (2^16 <= dn < 2^17)
+    y0 = RECIP[dn[15:6]]
+    t  = 131072 - ((dn * y0) >> 17)
+
+    Ps = sat_18(P >> clamp(e + ex - ey - 14, 0, 31))
+    Qs = sat_18(Q >> clamp(e - ey - 1, 0, 31))
+    Pm = sat_18((Ps * y0 + 2^16) >> 17)
+    Qm = sat_18((Qs * y0 + 2^16) >> 17)
+    m  = sat_18((Pm * t + 2^15) >> 16)
+    b  = sat_18((Qm * t + 2^14) >> 15)
+
+    RECIP[i] = (2^33 + (M >> 1)) // M  with  M = 65568 + 64 i,  i = 0 .. 1023
+
+``clamp(v, 0, 31)`` limits *v* to 0 to 31. Real tracks never reach either
+limit, and the limits keep the shifters small. ``//`` is integer division.
+The table holds ``2^33`` divided by the midpoint of each interval, rounded,
+and lies in 65552 to 131008. It is a read-only memory in the image and is not
+loaded by the host. The slope saturates near 2^16 (4 ordinate LSBs per r LSB)
+and the intercept near 2^17.
+
+Residuals
+~~~~~~~~~
+
+The residual and the weighted residual of layer *L* against a fit (*m*, *b*)
+with scale *s* are::
+
+    res(L) = sat_18(4 * o[L] - b - ((m * x[L]) >> 12))         (1/4 ordinate LSB)
+    q(L)   = sat_18((res(L) * s[L]) >> 14)                      (1/16 sigma)
+
+First fit and removal
+---------------------
+
+The first fit is the r-phi fit over the used layers::
+
+    (m1, b1) = FIT(used layers, w, gain_phi, x, y, ex_phi, ey_phi, ew_phi)
+
+``q1(L)`` is the weighted residual of each used layer against it with scale
+``sp``. The worst layer *W* is the used layer with the largest ``|q1(L)|``,
+and on equal magnitudes the lowest layer. Let *ni* be the number of used
+inner layers.
+
+* The removal is refused when *W* is inner and *ni* < 3, because two inner
+  stubs must remain for the r-z fit.
+* Otherwise the stub on *W* is removed when ``|q1(W)| >= T_rm``, the removal
+  threshold from the constants table. The default of 0 removes the worst stub
+  of every track, as the requirements ask.
+
+The final layers are the used layers without *W* if it was removed. ``mask``
+in the result holds the final layers and ``flags[0]`` is set on a removal.
+
+Refit
+-----
+
+::
+
+    (m2, b2) = FIT(final layers, w, gain_phi, x, y, ex_phi, ey_phi, ew_phi)
+    (mz, bz) = FIT(final inner layers, v, gain_z, x, u, ex_z, ey_z, ew_z)
+
+The r-z fit uses only the inner layers, because the outer 2S modules measure
+z no better than their 5 cm strips. Its sums therefore have at most three
+terms.
+
+Chi-squares
+-----------
+
+::
+
+    chi2_rphi = sum over final layers of q(L)^2        with (m2, b2), scale sp, ordinate y
+    chi2_rz   = sum over final inner layers of q(L)^2  with (mz, bz), scale sz, ordinate u
+
+Both have an LSB of 1/256, in units of the resolution squared.
+
+The bend chi-square compares each final stub's bend with the bend that the
+curvature predicts. It uses the curvature of the first fit, so it is computed
+while the refit runs::
+
+    rinv1   = sat_18(-m1)                                       (2^-22 rad/cm)
+    pb(L)   = (k[mtype, L] * rinv1) >> 18                       (1/16 half strip)
+    db(L)   = 16 * bend[L] - pb(L)                              (18 s, never saturates)
+    chi2_bend = sum over final layers of db(L)^2               (1/256 half strip^2)
+
+``k[mtype, L]`` is the 16-bit signed bend scale of the constants table, in
+half strips per rad/cm of curvature.
+
+Each chi-square becomes a 15-bit feature with an LSB of 1/16::
+
+    f_rphi = min(chi2_rphi >> 4, 32767)
+    f_rz   = min(chi2_rz >> 4, 32767)
+    f_bend = min(chi2_bend >> 4, 32767)
+
+and the 4-bit code counts the thresholds ``T[j]`` (j = 0 to 14) of the
+constants table that the total reaches::
+
+    total     = f_rphi + f_rz + f_bend
+    chi2_code = number of j with total >= T[j]
+
+Results
+-------
+
+The track parameters are taken from the refit. The curvature is minus the
+r-phi slope, so a track that bends toward larger phi has a negative ``rinv``.
+
+=============== ========= ================ =====================================================
+Field           Width     LSB              Value
+=============== ========= ================ =====================================================
+``rinv``        15 s      2^-20 rad/cm     ``sat_15((sat_18(-m2) + 2) >> 2)``
+``phi_ref``     15 s      2^-14 rad        ``sat_15((4 * phi_c + b2 + 4) >> 3)``, phi at r = 64 cm
+``tanl``        13 s      2^-10            ``sat_13((mz + 4) >> 3)``
+``z0``          12 s      2^-5 cm          ``sat_12((4 * z_c + bz - 2 * mz + 4) >> 3)``, z at r = 0
+``chi2_code``   4                          as above
+``mask``        6                          final layers
+``flags``       3                          ``{truncated, capped, removed}``
+=============== ========= ================ =====================================================
+
+``slot_tag``, ``order``, ``sector`` and ``cls`` are copied from the
+candidate, as are ``truncated`` and ``capped`` into ``flags[2:1]``.
+
+The eight scorer features are 16-bit two's complement values, because the
+scorer compares them as signed numbers. Every feature except the first four
+is never negative.
+
+========== ==================== ======================================================
+Feature    LSB                  Value
+========== ==================== ======================================================
+0          2^-20 rad/cm         ``rinv``, sign extended
+1          2^-14 rad            ``phi_ref``, sign extended
+2          2^-10                ``tanl``, sign extended
+3          2^-5 cm              ``z0``, sign extended
+4          1/16                 ``f_rphi``
+5          1/16                 ``f_rz``
+6          1/16 half strip^2    ``f_bend``
+7          fields               bits 14:13 ``cls``, 12:10 number of final layers,
+                                9:8 number of final inner layers, 7 removed,
+                                6 removal refused, 5:0 ``min(|q1(W)| >> 4, 63)``,
+                                bit 15 zero
+========== ==================== ======================================================
+
+Bits 5:0 of feature 7 give the worst first-fit residual in units of the
+resolution, whether or not the stub was removed.
+
+Products
+--------
+
+Every product has operands of at most 18 bits signed and runs on one
+MULT18X18D. A track needs 120 products, of which the engine's 12 multipliers
+offer 192 in 16 cycles.
+
+================================ ====================== ======== ==============
+Product                          Operands               Count    Step
+================================ ====================== ======== ==============
+``cw * xs``, ``cw * os``         17 s (16 u) by 17 s    2 a stub sums
+``as * xs``, ``as * os``         18 s by 17 s           2 a stub sums
+``N0*N2``, ``N1*N1``             18 s by 18 s           2 a fit  determinant
+``N0*Nxy``, ``N1*Ny``,           18 s by 18 s           4 a fit  numerators
+``N2*Ny``, ``N1*Nxy``
+``dn * y0``                      18 s (17 u) by 18 s    1 a fit  Newton step
+``Ps * y0``, ``Qs * y0``         18 s by 18 s (17 u)    2 a fit  reciprocal
+``Pm * t``, ``Qm * t``           18 s by 18 s (t > 0)   2 a fit  slope, intercept
+``m * x``                        18 s by 14 s           1 a stub residual
+``res * s``                      18 s by 17 s (16 u)    1 a stub weighted residual
+``q * q``                        18 s by 18 s           1 a stub chi-square (refit)
+``k * rinv1``                    16 s by 18 s           1 a stub bend prediction
+``db * db``                      18 s by 18 s           1 a stub bend chi-square
+================================ ====================== ======== ==============
+
+The r-phi sums cover six stubs and the r-z sums three, there are three fits,
+six first-fit residuals need two products each, and the refit needs three
+products for each of six r-phi and three r-z residuals and two for each of
+six bend terms.
+
+Tables
+------
+
+The fit tables occupy bus word addresses 0x02100 to 0x023FF. Every engine
+receives every write through ``cfg_wr``, whose ``addr`` is the offset from
+0x02100. The register bus passes table writes only in the configure state,
+when no candidates flow. A write takes effect on the next cycle, and writes
+that arrive while ``rst`` is asserted are ignored. Nothing in the tables is
+cleared by a reset, so the host must load all of them before the first run.
+
+=============== ======================= ===============================================
+Offset          Content                 Word format
+=============== ======================= ===============================================
+0x000 + index   weight word             31:16 ``v`` (r-z), 15:0 ``w`` (r-phi)
+0x080 + index   scale word              31:16 ``sz`` (r-z), 15:0 ``sp`` (r-phi)
+0x100 + 8m + L  bend scale ``k[m, L]``  15:0, signed
+0x110 + j       chi-square threshold    16:0 ``T[j]``, j = 0 to 14
+0x11F           removal threshold       17:0 ``T_rm``
+0x120 to 0x2FF  reserved                writes are ignored
+=============== ======================= ===============================================
+
+``index`` is ``{mtype, L, bucket}`` as above. Entries for layers 6 and 7 are
+never read, and the r-z words of the outer layers are not used either.
+Unlisted bits are ignored.
+
+Default values
+~~~~~~~~~~~~~~
+
+The default tables follow from the barrel description in
+``models/ff/detector.py`` (layer radius *r*, strip pitch *p*, sensor spacing
+*d*, PS pixel length 0.15 cm). For layer *L* and bucket *B*, with all lengths
+in cm::
+
+    kappa     = (2B + 1) * p / (d * r)                     curvature of the bucket, 1/cm
+    momentum  = 0.3 * 3.8 / (100 * kappa)                  GeV
+    sigma_ms  = 0.0136 / momentum * sqrt(0.02) * (r - 20) / r
+    sigma_hit = sqrt((p / 2)^2 + (2^-9)^2) / sqrt(12) / r
+    sigma_phi = sqrt(sigma_hit^2 + sigma_ms^2) / 2^-15     phi LSBs
+    sigma_z   = 0.15 / sqrt(12) / 2^-6                      z LSBs
+
+    sp = min(65535, round(2^16 / sigma_phi))     w = min(65535, round(sp^2 / 2^16))
+    sz = min(65535, round(2^16 / sigma_z))       v = min(65535, round(sz^2 / 2^16))
+    k[m, L] = -round(2 * r * d / p)              for both module types
+    T[j]    = round(16 * 2^((j + 1) / 2))         j = 0 to 14
+    T_rm    = 0
+
+``round`` rounds to the nearest integer, and no value falls half way.
+Entries for layers 6 and 7 are zero.
+The bucket's curvature takes the bucket's middle bend, and the scattering
+term is a single effective scatterer 20 cm inside the layer. The thresholds
+put the code on a logarithmic scale from a total chi-square of 1.4 to 181.
+``default_writes()`` in ``tb/unit/fit/fit_ref.py`` produces exactly these
+writes.
+
+Engine organization
+-------------------
+
+The engine is one fixed pipeline. A stage strobe, the input valid delayed by
+one to 56 cycles, enables each register at its own offset, and a value is
+read within 16 cycles of being written, before the next candidate can reach
+the same stage. Values that are needed later are copied forward.
+
+Each multiplier serves one group of steps, and every product of a group falls
+within 16 consecutive cycles. Candidates at least 16 cycles apart therefore
+never compete for a multiplier, and the operand multiplexers select by stage
+strobe alone.
+
+=========== ============== ==================================================== ==========
+Group       Multipliers    Products                                             Cycles
+=========== ============== ==================================================== ==========
+sums        M0 to M3       stub sums, one stub per cycle (36), first fit        4 to 16
+                           determinant and numerators (6)
+first fit   M4 to M6       first fit reciprocal and slope (5), first residuals  21 to 35
+                           (12), bend terms (12), refit r-phi determinant and
+                           numerators (5)
+refit       M7 to M11      refit r-z determinant and numerators (6), the last   35 to 50
+                           refit r-phi numerator product (1), both refit
+                           reciprocals and slopes (10), refit residuals and
+                           squares (27)
+=========== ============== ==================================================== ==========
+
+The cycles count the product registers after ``in_valid``. While the first
+fit runs, the refit operands for every possible removal, and for no removal,
+are computed one stub per cycle from the held sums by one subtractor and one
+normalizer. Each stub's own sum terms wait for this in a free-running
+circular buffer of 16 entries, which needs no control because every term is
+read exactly eight cycles (seven for the two product terms of the second
+multiplier pair) after it is written. The eleven operand sets go into two
+distributed memories, r-phi and r-z, each holding two candidates, so the
+removal decision only forms a read address. The worst stub is found in two
+steps, layers 0 to 2 one cycle ahead of layers 3 to 5. The r-phi and r-z
+refits share one determinant and reciprocal path, the r-z plane one cycle
+behind. Every barrel shift by a computed amount is split over two cycles,
+whole bytes first.
+
+The chi-square thresholds minus the bend feature are formed one per cycle
+from a distributed memory and shifted into a register chain, in any order,
+because the code only counts the thresholds that the total reaches.
+
+The reciprocal table is one dual-port block RAM, port A for the first fit and
+port B for both refits. The weight and scale words sit in twelve 16-entry
+distributed memories, one per layer and kind, so all six stubs are read in one
+cycle. Each of the three bend lanes has its own copy of the bend scales.
+
+Every shared register and multiplier is used by one candidate within 16
+consecutive cycles, and an operand memory slot is reused only by the
+candidate after next, so the engine works for any spacing of at least 16
+cycles, not only on the fit issue grid.
+
+Timing and special cases
+------------------------
+
+``out_valid`` is asserted for one cycle exactly 56 cycles after each
+``in_valid``, with ``out_res`` valid in the same cycle. Candidates must be at
+least 16 cycles apart, which the fit issue rule of the specification
+guarantees. Results of candidates that are closer are not defined. After
+``rst`` no result is produced until a new candidate arrives, and a candidate
+in flight during a reset is lost.
+
+The arithmetic is defined for any ``mask``, so a candidate with fewer than
+five stubs, or none, still gives a defined result. A fit over fewer than two
+stubs, or over stubs at one radius, has no line. Truncation in the sums can
+leave its ``D`` slightly positive, so its slope and intercept are defined but
+meaningless. The same candidate always gives the same result, whatever the
+engine and whatever the candidates before it.
