@@ -1,0 +1,1062 @@
+// Fit engine
+
+module fit_engine
+  import ff_pkg::*;
+(
+  input  logic      clk,
+  input  logic      rst,
+
+  // weights and constants
+  input  table_wr_t cfg_wr,
+
+  // at most one track every 16 cycles
+  input  logic      in_valid,
+  input  tcand_t    in_cand,
+
+  // fixed latency, at most FIT_LATENCY_MAX
+  output logic      out_valid,
+  output fitres_t   out_res
+);
+
+  localparam int LATENCY = 56;
+
+  // Every register below is written at a fixed offset after in_valid and read
+  // within the next 16 cycles, before the next candidate can overwrite it.
+  // Values needed later are copied forward.
+
+  function automatic int bitlen(input logic [39:0] value);
+    int length;
+    length = 0;
+    for (int i = 0; i < 40; i++)
+      if (value[i]) length = i + 1;
+    return length;
+  endfunction
+
+  // Saturate to a width given as a constant
+  function automatic logic signed [39:0] sat_width(input logic signed [39:0] value, input int width);
+    logic signed [39:0] high;
+    high = value >>> (width - 1);
+    if (high != 40'sd0 && high != -40'sd1)
+      return value[39] ? -(40'sd1 <<< (width - 1)) : (40'sd1 <<< (width - 1)) - 40'sd1;
+    return value;
+  endfunction
+
+  function automatic logic signed [17:0] sat18(input logic signed [39:0] value);
+    return 18'(sat_width(value, 18));
+  endfunction
+
+  function automatic logic [17:0] mag18(input logic signed [17:0] value);
+    return value[17] ? 18'(-{value[17], value}) : 18'(value);
+  endfunction
+
+  function automatic logic [4:0] clamp31(input logic signed [7:0] value);
+    return value < 0 ? 5'd0 : value > 8'sd31 ? 5'd31 : 5'(value);
+  endfunction
+
+  // Round a product half up at a constant position and saturate. The half is
+  // added below the kept bits only, which needs a short adder.
+  function automatic logic signed [17:0] round_shift(input logic signed [35:0] product,
+                                                     input int amount);
+    logic signed [22:0] sum;
+    sum = 23'(product >>> (amount - 1)) + 23'sd1;
+    return sat18(40'(sum >>> 1));
+  endfunction
+
+  function automatic logic signed [19:0] offset_ordinate(input logic signed [15:0] ordinate,
+                                                         input logic signed [17:0] intercept);
+    return 20'(ordinate) * 20'sd4 - 20'(intercept);
+  endfunction
+
+  function automatic logic signed [17:0] residual(input logic signed [19:0] offset,
+                                                  input logic signed [35:0] product);
+    logic signed [24:0] value;
+    value = 25'(offset) - 25'(product >>> 12);
+    return sat18(40'(value));
+  endfunction
+
+  // Stage strobes
+  logic [LATENCY:0] s;
+  assign s[0] = in_valid;
+  always_ff @(posedge clk)
+    if (rst) s[LATENCY:1] <= '0;
+    else     s[LATENCY:1] <= s[LATENCY-1:0];
+
+  // Multipliers
+  logic signed [17:0] ma [12];
+  logic signed [17:0] mb [12];
+  logic signed [35:0] mp [12];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 12; i++) mp[i] <= ma[i] * mb[i];
+
+  // ------------------------------------------------------------------------
+  // Capture and stub preparation
+
+  // Take the reference stub and the table index at capture. The candidate's
+  // index field does not enter the result, so its bits are never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  tcand_t cand;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [15:0] phi_c0;
+  logic signed [14:0] z_c0;
+  logic [3:0] index0 [6];
+  // Unpack the stubs with constant indices, which every simulator accepts
+  logic signed [15:0] in_phi [6], stub_phi [6];
+  logic signed [14:0] in_z [6], stub_z [6];
+  logic signed [4:0]  in_bend [6], stub_bend [6];
+  logic [13:0]        stub_r [6];
+  logic [5:0]         in_mtype, stub_mtype, in_mask, cand_mask;
+  assign in_mask = in_cand.mask;
+  assign cand_mask = cand.mask;
+  for (genvar layer = 0; layer < 6; layer++) begin : g_unpack
+    assign in_phi[layer]     = in_cand.stub[layer].phi;
+    assign in_z[layer]       = in_cand.stub[layer].z;
+    assign in_bend[layer]    = in_cand.stub[layer].bend;
+    assign in_mtype[layer]   = in_cand.stub[layer].mtype;
+    assign stub_phi[layer]   = cand.stub[layer].phi;
+    assign stub_z[layer]     = cand.stub[layer].z;
+    assign stub_bend[layer]  = cand.stub[layer].bend;
+    assign stub_r[layer]     = cand.stub[layer].r;
+    assign stub_mtype[layer] = cand.stub[layer].mtype;
+  end
+
+  always_ff @(posedge clk)
+    if (s[0]) begin
+      logic signed [15:0] phi;
+      logic signed [14:0] z;
+      phi = '0;
+      z = '0;
+      for (int layer = 5; layer >= 0; layer--)
+        if (in_mask[layer]) begin
+          phi = in_phi[layer];
+          z = in_z[layer];
+        end
+      cand   <= in_cand;
+      phi_c0 <= phi;
+      z_c0   <= z;
+      for (int layer = 0; layer < 6; layer++) begin
+        logic [4:0] magnitude;
+        magnitude = in_bend[layer] < 0 ? 5'(-in_bend[layer]) : in_bend[layer];
+        if (magnitude > 5'd15) magnitude = 5'd15;
+        index0[layer] <= {in_mtype[layer], magnitude[3:1]};
+      end
+    end
+
+  logic [5:0][3:0]  table_index;
+  logic [5:0][31:0] weight_word, scale_word;
+  logic [2:0][3:0]  bend_addr;
+  logic [2:0][15:0] bend_data;
+  logic [3:0]  threshold_addr;
+  logic [16:0] threshold_data;
+  logic [17:0] remove_threshold;
+
+  fit_tables u_tables (
+    .clk, .rst, .cfg_wr, .index(table_index), .weight_word, .scale_word,
+    .bend_addr, .bend_data, .threshold_addr, .threshold_data, .remove_threshold
+  );
+
+
+  logic signed [13:0] x1 [6];
+  logic signed [15:0] y1 [6], u1 [6];
+  logic [15:0] w1 [6], v1 [6], sp1 [6], sz1 [6];
+  logic signed [4:0] bend1 [6];
+  logic [5:0] mtype1, used1;
+  logic signed [15:0] phi_c1;
+  logic signed [14:0] z_c1;
+
+  // Unpack the table ports with constant indices
+  logic [31:0] weight_unpacked [6], scale_unpacked [6];
+  for (genvar layer = 0; layer < 6; layer++) begin : g_table
+    assign table_index[layer]     = index0[layer];
+    assign weight_unpacked[layer] = weight_word[layer];
+    assign scale_unpacked[layer]  = scale_word[layer];
+  end
+
+  always_ff @(posedge clk)
+    if (s[1]) begin
+      phi_c1 <= phi_c0;
+      z_c1   <= z_c0;
+      used1  <= cand.mask;
+      for (int layer = 0; layer < 6; layer++) begin
+        logic signed [16:0] dphi;
+        dphi = 17'(stub_phi[layer]) - 17'(phi_c0);
+        x1[layer]     <= 14'(stub_r[layer] ^ 14'h2000);
+        y1[layer]     <= 16'(sat_width(40'(dphi), 16));
+        u1[layer]     <= 16'(stub_z[layer]) - 16'(z_c0);
+        w1[layer]     <= cand_mask[layer] ? 16'(weight_unpacked[layer]) : 16'd0;
+        v1[layer]     <= cand_mask[layer] && layer < 3 ? 16'(weight_unpacked[layer] >> 16) : 16'd0;
+        sp1[layer]    <= 16'(scale_unpacked[layer]);
+        sz1[layer]    <= 16'(scale_unpacked[layer] >> 16);
+        bend1[layer]  <= stub_bend[layer];
+        mtype1[layer] <= stub_mtype[layer];
+      end
+    end
+
+  // Gains and exponents of both planes
+  logic [4:0] gain_phi, gain_z;
+  logic [4:0] ex_phi, ey_phi, ex_z, ey_z;
+  logic [4:0] shift_x_phi, shift_o_phi, shift_x_z, shift_o_z;
+  logic [4:0] ex_phib, ey_phib, ex_zb, ey_zb;
+  // Shift offsets of the P and Q scaling, top + offset before the clamp
+  logic [7:0] offset_p1, offset_q1, offset_p_phi, offset_q_phi, offset_p_z, offset_q_z;
+
+  always_ff @(posedge clk)
+    if (s[2]) begin
+      logic [15:0] or_w, or_v, or_y, or_u;
+      logic [13:0] or_x, or_xz;
+      or_w = '0; or_v = '0; or_x = '0; or_xz = '0; or_y = '0; or_u = '0;
+      for (int layer = 0; layer < 6; layer++) begin
+        or_w |= w1[layer];
+        or_v |= v1[layer];
+        if (used1[layer]) begin
+          or_x |= x1[layer][13] ? ~x1[layer] : x1[layer];
+          or_y |= y1[layer][15] ? ~y1[layer] : y1[layer];
+        end
+        if (used1[layer] && layer < 3) begin
+          or_xz |= x1[layer][13] ? ~x1[layer] : x1[layer];
+          or_u |= u1[layer][15] ? ~u1[layer] : u1[layer];
+        end
+      end
+      gain_phi <= or_w == '0 ? 5'd0 : 5'(16 - bitlen(40'(or_w)));
+      gain_z   <= or_v == '0 ? 5'd0 : 5'(16 - bitlen(40'(or_v)));
+      ex_phi   <= 5'(bitlen(40'(or_x)));
+      ey_phi   <= 5'(bitlen(40'(or_y)));
+      ex_z     <= 5'(bitlen(40'(or_xz)));
+      ey_z     <= 5'(bitlen(40'(or_u)));
+      // own registers for the scaling shifts, placed with the sums
+      shift_x_phi <= 5'(14 - bitlen(40'(or_x)));
+      shift_o_phi <= 5'(16 - bitlen(40'(or_y)));
+      shift_x_z   <= 5'(14 - bitlen(40'(or_xz)));
+      shift_o_z   <= 5'(16 - bitlen(40'(or_u)));
+    end
+
+  // ------------------------------------------------------------------------
+  // Weighted sums, one stub per cycle, r-phi stubs 0..5 then r-z stubs 0..2
+
+  // Select the stub a cycle ahead, then scale it into the operand registers
+  logic [15:0] serial_w;
+  logic signed [13:0] serial_x;
+  logic signed [15:0] serial_o;
+  logic serial_z, serial_on, product_on;
+
+  always_ff @(posedge clk) begin
+    logic [15:0] w;
+    logic signed [13:0] x;
+    logic signed [15:0] o;
+    w = '0; x = '0; o = '0;
+    for (int j = 0; j < 6; j++)
+      if (s[2 + j]) begin
+        w |= w1[j]; x |= x1[j]; o |= y1[j];
+      end
+    for (int j = 0; j < 3; j++)
+      if (s[8 + j]) begin
+        w |= v1[j]; x |= x1[j]; o |= u1[j];
+      end
+    serial_w <= w;
+    serial_x <= x;
+    serial_o <= o;
+    serial_z <= s[8] | s[9] | s[10];
+    // Register the operand enables of the stub stream, which are wide ORs of strobes
+    serial_on <= |s[10:2];
+    product_on <= |s[12:4];
+  end
+
+  logic [4:0] serial_gain, serial_shift_x, serial_shift_o;
+  logic [15:0] serial_cw;
+  logic signed [14:0] serial_xs;
+  logic signed [16:0] serial_os;
+  always_comb begin
+    serial_gain    = serial_z ? gain_z : gain_phi;
+    serial_shift_x = serial_z ? shift_x_z : shift_x_phi;
+    serial_shift_o = serial_z ? shift_o_z : shift_o_phi;
+    serial_cw      = serial_w << serial_gain;
+    serial_xs      = 15'(serial_x) <<< serial_shift_x;
+    serial_os      = 17'(serial_o) <<< serial_shift_o;
+  end
+
+  // Pipe the scaled stub through the first product
+  logic [15:0] cw_pipe;
+  logic signed [14:0] xs_pipe;
+  logic signed [16:0] os_pipe;
+  logic signed [17:0] a_short;
+  always_ff @(posedge clk) begin
+    cw_pipe <= 16'(ma[0]);
+    xs_pipe <= 15'(mb[0]);
+    os_pipe <= 17'(mb[1]);
+  end
+  assign a_short = 18'(mp[0] >>> 13);
+
+  logic [16:0] term_w;
+  logic signed [31:0] term_a;
+  logic signed [33:0] term_wy;
+  always_ff @(posedge clk) begin
+    term_w  <= 17'(cw_pipe);
+    term_a  <= 32'(mp[0]);
+    term_wy <= 34'(mp[1]);
+  end
+
+  // Accumulate
+  logic [19:0]        sum0_phi, sum0_z;
+  logic signed [35:0] sum1_phi, sum1_z, sumy_phi, sumy_z;
+  logic signed [37:0] sum2_phi, sum2_z, sumxy_phi, sumxy_z;
+
+  always_ff @(posedge clk) begin
+    if (|s[11:6]) begin
+      sum0_phi <= (s[6] ? 20'd0 : sum0_phi) + 20'(term_w);
+      sum1_phi <= (s[6] ? 36'sd0 : sum1_phi) + 36'(term_a);
+      sumy_phi <= (s[6] ? 36'sd0 : sumy_phi) + 36'(term_wy);
+    end
+    if (|s[12:7]) begin
+      sum2_phi  <= (s[7] ? 38'sd0 : sum2_phi) + 38'(mp[2]);
+      sumxy_phi <= (s[7] ? 38'sd0 : sumxy_phi) + 38'(mp[3]);
+    end
+    if (|s[14:12]) begin
+      sum0_z <= (s[12] ? 20'd0 : sum0_z) + 20'(term_w);
+      sum1_z <= (s[12] ? 36'sd0 : sum1_z) + 36'(term_a);
+      sumy_z <= (s[12] ? 36'sd0 : sumy_z) + 36'(term_wy);
+    end
+    if (|s[15:13]) begin
+      sum2_z  <= (s[13] ? 38'sd0 : sum2_z) + 38'(mp[2]);
+      sumxy_z <= (s[13] ? 38'sd0 : sumxy_z) + 38'(mp[3]);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Normalization by fixed shifts and the weight exponent
+
+  typedef struct packed {
+    logic signed [17:0] n0, n1, n2, ny, nxy;
+  } norm_t;
+
+  function automatic logic [1:0] weight_exponent(input logic [2:0] top);
+    return top == 3'd0 ? 2'd0 : top[2:1] == 2'd0 ? 2'd1 : 2'd2;
+  endfunction
+
+  function automatic norm_t normalize(input logic [19:0] sum0, input logic signed [35:0] sum1,
+                                      input logic signed [37:0] sum2, input logic signed [35:0] sumy,
+                                      input logic signed [37:0] sumxy, input logic [1:0] ew);
+    norm_t n;
+    // N1 and Ny always fit, because |S1| <= S0 * 2^14 and |Sy| <= S0 * 2^16
+    n.n0  = 18'(sum0 >> ew);
+    n.n1  = 18'(sum1 >>> (5'd14 + 5'(ew)));
+    n.ny  = 18'(sumy >>> (5'd16 + 5'(ew)));
+    n.n2  = sat18(40'(sum2 >>> (5'd15 + 5'(ew))));
+    n.nxy = sat18(40'(sumxy >>> (5'd17 + 5'(ew))));
+    return n;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // First r-phi fit
+
+  logic [1:0] ew_phi, ew_z;
+  always_ff @(posedge clk) begin
+    if (s[12]) ew_phi <= weight_exponent(sum0_phi[19:17]);
+    if (s[15]) ew_z <= weight_exponent(sum0_z[19:17]);
+  end
+
+  norm_t norm1;
+  always_ff @(posedge clk)
+    if (s[13]) norm1 <= normalize(sum0_phi, sum1_phi, sum2_phi, sumy_phi, sumxy_phi, ew_phi);
+
+  logic signed [36:0] det1, pnum1, qnum1;
+  logic [58:0] dn1_coarse;
+  logic [5:0] top1;
+  logic degenerate1;
+  always_ff @(posedge clk) begin
+    if (s[16]) begin
+      det1  <= 37'(mp[0]) - 37'(mp[1]);
+      pnum1 <= 37'(mp[2]) - 37'(mp[3]);
+    end
+    if (s[17]) begin
+      dn1_coarse  <= coarse_left(det1[34:0]);
+      qnum1       <= 37'(mp[0]) - 37'(mp[1]);
+      top1        <= 6'(bitlen(40'(det1[35:0])) - 1);
+      degenerate1 <= det1 <= 0;
+    end
+  end
+
+  // Normalize in two steps, by whole bytes and then by the remaining bits. The
+  // byte step finds its own leading byte, so it runs beside the leading-one search.
+  function automatic logic [58:0] coarse_left(input logic [34:0] det);
+    logic [58:0] wide;
+    logic [2:0] group;
+    wide = {8'd0, det, 16'd0};
+    group = |det[34:32] ? 3'd4 : |det[31:24] ? 3'd3 : |det[23:16] ? 3'd2 : |det[15:8] ? 3'd1 : 3'd0;
+    return wide >> {group, 3'd0};
+  endfunction
+
+  function automatic logic [16:0] fine_right(input logic [58:0] coarse, input logic [2:0] bits);
+    return 17'(coarse >> bits);
+  endfunction
+
+  typedef struct packed {
+    logic signed [36:0] value;
+    logic [2:0]         bits;
+  } coarse_t;
+
+  // Shift right by a clamped amount, whole bytes first
+  function automatic coarse_t coarse_right(input logic signed [36:0] value, input logic [4:0] amount);
+    coarse_t c;
+    c.value = value >>> {amount[4:3], 3'd0};
+    c.bits = amount[2:0];
+    return c;
+  endfunction
+
+  function automatic logic signed [17:0] fine_sat(input coarse_t c);
+    logic signed [36:0] shifted;
+    shifted = c.value >>> c.bits;
+    return sat18(40'(shifted));
+  endfunction
+
+  logic [16:0] dn1_next, dn1;
+  coarse_t numer1_coarse;
+  logic signed [17:0] ps1, qs1;
+  logic [16:0] y0_a, y0_b;
+  assign dn1_next = fine_right(dn1_coarse, top1[2:0]);
+
+  always_ff @(posedge clk) begin
+    if (s[18]) begin
+      dn1           <= dn1_next;
+      numer1_coarse <= coarse_right(pnum1, clamp31(8'(top1) + offset_p1));
+    end
+    if (s[19]) begin
+      ps1           <= fine_sat(numer1_coarse);
+      numer1_coarse <= coarse_right(qnum1, clamp31(8'(top1) + offset_q1));
+    end
+    if (s[20]) qs1 <= fine_sat(numer1_coarse);
+  end
+
+  // Newton step terms
+  function automatic logic signed [17:0] newton_t(input logic signed [35:0] product);
+    return 18'(19'sd131072 - 19'(product >>> 17));
+  endfunction
+
+  logic signed [17:0] t_hold;
+  always_ff @(posedge clk)
+    if (s[22]) t_hold <= newton_t(mp[4]);
+
+  function automatic logic signed [17:0] round_mid(input logic signed [35:0] product);
+    return round_shift(product, 17);
+  endfunction
+
+  function automatic logic signed [17:0] round_slope(input logic signed [35:0] product);
+    return round_shift(product, 16);
+  endfunction
+
+  function automatic logic signed [17:0] round_icpt(input logic signed [35:0] product);
+    return round_shift(product, 15);
+  endfunction
+
+  logic signed [17:0] slope1, icpt1;
+  always_ff @(posedge clk) begin
+    if (s[24]) slope1 <= degenerate1 ? 18'sd0 : round_slope(mp[4]);
+    if (s[25]) icpt1  <= degenerate1 ? 18'sd0 : round_icpt(mp[5]);
+  end
+
+  // ------------------------------------------------------------------------
+  // Copies for the later stages
+
+  logic signed [13:0] xb [6], xc [6];
+  logic signed [15:0] yb [6], yc [6], ub [6], uc [6];
+  logic [15:0] spb [6], spc [6], szb [6], szc [6];
+  logic signed [4:0] bendb [6];
+  logic [5:0] mtypeb, usedb;
+  logic signed [15:0] phi_cb, phi_cc;
+  logic signed [14:0] z_cb, z_cc;
+
+  typedef struct packed {
+    logic [1:0] slot_tag;
+    logic [5:0] order;
+    logic [1:0] sector;
+    logic [1:0] cls;
+    logic       truncated;
+    logic       capped;
+  } meta_t;
+
+  meta_t meta_a, meta_b, meta_c;
+
+  always_ff @(posedge clk) begin
+    if (s[16]) begin
+      meta_a.slot_tag  <= cand.slot_tag;
+      meta_a.order     <= cand.order;
+      meta_a.sector    <= cand.sector;
+      meta_a.cls       <= cand.cls;
+      meta_a.truncated <= cand.truncated;
+      meta_a.capped    <= cand.capped;
+    end
+    if (s[31]) meta_b <= meta_a;
+    if (s[46]) meta_c <= meta_b;
+    if (s[17]) begin
+      for (int layer = 0; layer < 6; layer++) begin
+        xb[layer] <= x1[layer]; yb[layer] <= y1[layer]; ub[layer] <= u1[layer];
+        spb[layer] <= sp1[layer]; szb[layer] <= sz1[layer]; bendb[layer] <= bend1[layer];
+      end
+      mtypeb <= mtype1; usedb <= used1; phi_cb <= phi_c1; z_cb <= z_c1;
+      ex_phib <= ex_phi; ey_phib <= ey_phi; ex_zb <= ex_z; ey_zb <= ey_z;
+    end
+    if (s[27]) begin
+      offset_p_phi <= 8'(ex_phib) - 8'(ey_phib) - 8'd14;
+      offset_q_phi <= -8'(ey_phib) - 8'd1;
+      offset_p_z   <= 8'(ex_zb) - 8'(ey_zb) - 8'd14;
+      offset_q_z   <= -8'(ey_zb) - 8'd1;
+    end
+    if (s[13]) begin
+      offset_p1 <= 8'(ex_phi) - 8'(ey_phi) - 8'd14;
+      offset_q1 <= -8'(ey_phi) - 8'd1;
+    end
+    if (s[32]) begin
+      for (int layer = 0; layer < 6; layer++) begin
+        xc[layer] <= xb[layer]; yc[layer] <= yb[layer]; uc[layer] <= ub[layer];
+        spc[layer] <= spb[layer]; szc[layer] <= szb[layer];
+      end
+      phi_cc <= phi_cb; z_cc <= z_cb;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Compute the refit operands for every possible removal, one stub per cycle
+  // while the sums are still held
+
+  typedef struct packed {
+    logic [16:0]        w;
+    logic signed [31:0] a;
+    logic signed [35:0] axx;
+    logic signed [33:0] wy;
+    logic signed [35:0] axy;
+  } terms_t;
+
+  typedef struct packed {
+    logic [19:0]        s0;
+    logic signed [35:0] s1;
+    logic signed [37:0] s2;
+    logic signed [35:0] sy;
+    logic signed [37:0] sxy;
+  } sums_t;
+
+  // Keep every stub's terms for eight cycles in a free-running circular buffer.
+  // The product terms arrive a cycle after the others, so they wait one cycle less.
+  logic [3:0] term_wptr;
+  logic [82:0] term_early_rd;
+  logic [71:0] term_late_rd;
+  always_ff @(posedge clk)
+    if (rst) term_wptr <= '0;
+    else     term_wptr <= term_wptr + 4'd1;
+
+  fit_lutram #(.WIDTH(83)) u_term_early (
+    .clk, .we(1'b1), .waddr(term_wptr), .wdata({term_w, term_a, term_wy}),
+    .raddr(term_wptr - 4'd8), .rdata(term_early_rd)
+  );
+  fit_lutram #(.WIDTH(72)) u_term_late (
+    .clk, .we(1'b1), .waddr(term_wptr), .wdata({mp[2], mp[3]}),
+    .raddr(term_wptr - 4'd7), .rdata(term_late_rd)
+  );
+
+  // Walk the removals: keep r-phi, drop r-phi stubs 0..5, drop r-z stubs 0..2, keep r-z
+  terms_t drop_terms;
+  logic [1:0] drop_ew_a;
+  always_ff @(posedge clk) begin
+    logic keep;
+    keep = s[13] | s[23];
+    drop_terms <= keep ? '0 : terms_t'({term_early_rd[82:34], term_late_rd[71:36],
+                                        term_early_rd[33:0], term_late_rd[35:0]});
+    drop_ew_a  <= |s[23:20] ? ew_z : ew_phi;
+  end
+
+  // Subtract the stub's terms from its plane's sums, which are still held, then
+  // normalize in the next cycle
+  sums_t drop_diff;
+  logic [1:0] drop_ew_b;
+  always_ff @(posedge clk) begin
+    logic z;
+    z = |s[24:21];
+    drop_diff.s0  <= (z ? sum0_z : sum0_phi) - 20'(drop_terms.w);
+    drop_diff.s1  <= (z ? sum1_z : sum1_phi) - 36'(drop_terms.a);
+    drop_diff.s2  <= (z ? sum2_z : sum2_phi) - 38'(drop_terms.axx);
+    drop_diff.sy  <= (z ? sumy_z : sumy_phi) - 36'(drop_terms.wy);
+    drop_diff.sxy <= (z ? sumxy_z : sumxy_phi) - 38'(drop_terms.axy);
+    drop_ew_b     <= drop_ew_a;
+  end
+
+  // Store the refit operands of every removal and of none, two candidates deep
+  logic tag_in, tag0, tag1, tag2;
+  always_ff @(posedge clk) begin
+    if (rst)           tag_in <= 1'b0;
+    else if (in_valid) tag_in <= !tag_in;
+    if (s[0])  tag0 <= tag_in;
+    if (s[12]) tag1 <= tag0;
+    if (s[28]) tag2 <= tag1;
+  end
+
+  logic [2:0] store_index;
+  logic store_phi, store_z;
+  always_comb begin
+    store_phi = |s[21:15];
+    store_z = |s[25:22];
+    store_index = '0;
+    if (s[15]) store_index = 3'd6;
+    for (int j = 0; j < 6; j++) if (s[16 + j]) store_index |= 3'(j);
+    for (int j = 0; j < 4; j++) if (s[22 + j]) store_index |= 3'(j);
+  end
+
+  norm_t drop_operands_now, norm2_phi_rd, norm2_z_rd;
+  assign drop_operands_now = normalize(drop_diff.s0, drop_diff.s1, drop_diff.s2, drop_diff.sy,
+                                       drop_diff.sxy, drop_ew_b);
+  logic [2:0] read_phi, read_z;
+  logic [89:0] phi_rd_bits, z_rd_bits;
+
+  fit_lutram #(.WIDTH(90)) u_norm_phi (
+    .clk, .we(store_phi), .waddr({tag1, store_index}), .wdata(drop_operands_now),
+    .raddr({tag2, read_phi}), .rdata(phi_rd_bits)
+  );
+  fit_lutram #(.WIDTH(90)) u_norm_z (
+    .clk, .we(store_z), .waddr({tag1, store_index}), .wdata(drop_operands_now),
+    .raddr({tag2, read_z}), .rdata(z_rd_bits)
+  );
+  assign norm2_phi_rd = norm_t'(phi_rd_bits);
+  assign norm2_z_rd = norm_t'(z_rd_bits);
+
+  // ------------------------------------------------------------------------
+  // First residuals and the worst stub
+
+  logic signed [19:0] offset1 [6];
+  always_ff @(posedge clk)
+    if (s[26])
+      for (int layer = 0; layer < 6; layer++) offset1[layer] <= offset_ordinate(yb[layer], icpt1);
+
+  logic signed [17:0] res1 [3];
+  always_comb
+    for (int k = 0; k < 3; k++) res1[k] = residual(offset1[s[27] ? k : k + 3], mp[4 + k]);
+
+  logic [17:0] qmag [6];
+  always_ff @(posedge clk)
+    for (int k = 0; k < 3; k++) begin
+      if (s[29]) qmag[k] <= mag18(sat18(40'(mp[4 + k] >>> 14)));
+      if (s[30]) qmag[k + 3] <= mag18(sat18(40'(mp[4 + k] >>> 14)));
+    end
+
+  // Largest magnitude, lowest layer on ties, unused layers never win. Layers
+  // 0 to 2 are decided a cycle ahead of layers 3 to 5.
+  logic [5:0]  win_px, win_over;
+  logic [2:0]  win_low;
+  logic [17:0] best_low;
+  logic [17:0] worst_mag;
+  logic        removed, removed_z, refused;
+  logic [5:0]  final_mask;
+  always_ff @(posedge clk) begin
+    if (s[30]) begin
+      logic above_01, above_02, above_12;
+      logic [2:0] win;
+      above_01 = qmag[1] > qmag[0];
+      above_02 = qmag[2] > qmag[0];
+      above_12 = qmag[2] > qmag[1];
+      win[0] = usedb[0] && !(usedb[1] && above_01) && !(usedb[2] && above_02);
+      win[1] = usedb[1] && !(usedb[0] && !above_01) && !(usedb[2] && above_12);
+      win[2] = usedb[2] && !(usedb[0] && !above_02) && !(usedb[1] && !above_12);
+      win_low  <= win;
+      best_low <= win[0] ? qmag[0] : win[1] ? qmag[1] : qmag[2];
+    end
+    if (s[31]) begin
+      logic above_34, above_35, above_45, any_low;
+      logic [5:3] beat, over;
+      logic [5:0] win;
+      above_34 = qmag[4] > qmag[3];
+      above_35 = qmag[5] > qmag[3];
+      above_45 = qmag[5] > qmag[4];
+      any_low = |win_low;
+      for (int i = 3; i < 6; i++) begin
+        beat[i] = !any_low || qmag[i] > best_low;
+        over[i] = qmag[i] >= remove_threshold;
+      end
+      win[3] = usedb[3] && beat[3] && !(usedb[4] && above_34) && !(usedb[5] && above_35);
+      win[4] = usedb[4] && beat[4] && !(usedb[3] && !above_34) && !(usedb[5] && above_45);
+      win[5] = usedb[5] && beat[5] && !(usedb[3] && !above_35) && !(usedb[4] && !above_45);
+      win[2:0] = |win[5:3] ? 3'b000 : win_low;
+      win_px <= win;
+      win_over <= win & {over, {3{best_low >= remove_threshold}}};
+    end
+    if (s[32]) begin
+      logic [17:0] value;
+      logic inner_count_low, refuse, take;
+      value = '0;
+      for (int i = 0; i < 6; i++)
+        if (win_px[i]) value |= qmag[i];
+      inner_count_low = 2'(usedb[0]) + 2'(usedb[1]) + 2'(usedb[2]) < 2'd3;
+      refuse = |win_px[2:0] && inner_count_low;
+      take = |win_over && !refuse;
+      worst_mag  <= value;
+      refused    <= refuse;
+      removed    <= take;
+      removed_z  <= take && |win_px[2:0];
+      final_mask <= usedb & ~(take ? win_px : 6'd0);
+    end
+  end
+
+  // Address the stored refit operands of the worst stub, or of no removal
+  function automatic logic [2:0] encode(input logic [5:0] one_hot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 6; i++) if (one_hot[i]) index |= 3'(i);
+    return index;
+  endfunction
+
+  always_comb begin
+    logic inner_count_low, take;
+    inner_count_low = 2'(usedb[0]) + 2'(usedb[1]) + 2'(usedb[2]) < 2'd3;
+    take = |win_over && !(|win_px[2:0] && inner_count_low);
+    read_phi = take ? encode(win_px) : 3'd6;
+    read_z = removed_z ? encode({3'b000, win_px[2:0]}) : 3'd3;
+  end
+
+  // ------------------------------------------------------------------------
+  // Bend consistency with the first curvature
+
+  logic signed [17:0] rinv1;
+  assign rinv1 = sat18(-40'(slope1));
+
+  logic signed [17:0] bend_op [3], db_op [3];
+  always_comb
+    for (int k = 0; k < 3; k++) begin
+      logic [2:0] layer;
+      layer = s[29] ? 3'(k) : 3'(k + 3);
+      bend_addr[k] = {mtypeb[layer], layer};
+      bend_op[k] = 18'(signed'(bend_data[k]));
+      layer = s[31] ? 3'(k) : 3'(k + 3);
+      db_op[k] = 18'(16 * 18'(bendb[layer])) - 18'(mp[4 + k] >>> 18);
+    end
+
+  // A square at or above 2^19 saturates its feature alone, so it is clipped there
+  function automatic logic [19:0] clip_square(input logic signed [35:0] square);
+    return |square[35:19] ? 20'h80000 : 20'(square);
+  endfunction
+
+  function automatic logic [14:0] feature_of(input logic [22:0] sum);
+    return |sum[22:19] ? 15'd32767 : 15'(sum >> 4);
+  endfunction
+
+  logic [19:0] bend_sq [6];
+  always_ff @(posedge clk)
+    for (int k = 0; k < 3; k++) begin
+      if (s[33]) bend_sq[k] <= final_mask[k] ? clip_square(mp[4 + k]) : 20'd0;
+      if (s[34]) bend_sq[k + 3] <= final_mask[k + 3] ? clip_square(mp[4 + k]) : 20'd0;
+    end
+
+  logic [21:0] bend_low, bend_high;
+  logic [14:0] f_bend;
+  logic signed [17:0] threshold_left [15];
+  always_ff @(posedge clk) begin
+    if (s[35]) begin
+      bend_low  <= 22'(bend_sq[0]) + 22'(bend_sq[1]) + 22'(bend_sq[2]);
+      bend_high <= 22'(bend_sq[3]) + 22'(bend_sq[4]) + 22'(bend_sq[5]);
+    end
+    if (s[36]) f_bend <= feature_of(23'(bend_low) + 23'(bend_high));
+    // Take the bend feature off the thresholds early, one a cycle, so the code needs
+    // one addition. Their order does not matter, because the code only counts them.
+    if (s[36]) threshold_addr <= '0;
+    else       threshold_addr <= threshold_addr + 4'd1;
+    if (|s[51:37]) begin
+      threshold_left[0] <= 18'(threshold_data) - 18'(f_bend);
+      for (int j = 1; j < 15; j++) threshold_left[j] <= threshold_left[j - 1];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Read the refit operands of the final layers, r-phi first
+
+  norm_t refit_phi, refit_z;
+  always_ff @(posedge clk) begin
+    if (s[32]) refit_phi <= norm2_phi_rd;
+    if (s[33]) refit_z <= norm2_z_rd;
+  end
+
+  // ------------------------------------------------------------------------
+  // Refit solve, r-z one cycle behind r-phi on the same logic
+
+  logic signed [36:0] det2, pnum2, qnum2;
+  logic [5:0] top2;
+  logic degenerate2_phi, degenerate2_z;
+  logic [7:0] offset_p2, offset_q2;
+
+  always_ff @(posedge clk) begin
+    if (s[35]) det2 <= 37'(mp[4]) - 37'(mp[5]);
+    if (s[36]) begin
+      det2  <= 37'(mp[7]) - 37'(mp[8]);
+      pnum2 <= 37'(mp[4]) - 37'(mp[5]);
+      qnum2 <= 37'(mp[6]) - 37'(mp[9]);
+    end
+    if (s[37]) begin
+      pnum2 <= 37'(mp[7]) - 37'(mp[8]);
+      qnum2 <= 37'(mp[9]) - 37'(mp[10]);
+    end
+    if (s[36] || s[37]) top2 <= 6'(bitlen(40'(det2[35:0])) - 1);
+    if (s[36]) degenerate2_phi <= det2 <= 0;
+    if (s[37]) degenerate2_z <= det2 <= 0;
+    if (s[36]) begin offset_p2 <= offset_p_phi; offset_q2 <= offset_q_phi; end
+    if (s[37]) begin offset_p2 <= offset_p_z; offset_q2 <= offset_q_z; end
+  end
+
+  logic [58:0] dn2_coarse;
+  logic [16:0] dn2_next, dn2;
+  coarse_t pnum2_coarse, qnum2_coarse;
+  logic signed [17:0] ps2, qs2;
+  assign dn2_next = fine_right(dn2_coarse, top2[2:0]);
+
+  // The mantissa runs a cycle ahead of P and Q, because the table read takes two cycles
+  logic [16:0] dn2_early;
+  always_ff @(posedge clk) begin
+    dn2_early <= dn2_next;
+    dn2 <= dn2_early;
+    if (s[36] || s[37]) dn2_coarse <= coarse_left(det2[34:0]);
+    if (s[37] || s[38]) begin
+      pnum2_coarse <= coarse_right(pnum2, clamp31(8'(top2) + offset_p2));
+      qnum2_coarse <= coarse_right(qnum2, clamp31(8'(top2) + offset_q2));
+    end
+    if (s[38] || s[39]) begin
+      ps2 <= fine_sat(pnum2_coarse);
+      qs2 <= fine_sat(qnum2_coarse);
+    end
+  end
+
+  fit_recip_rom u_recip (
+    .clk, .addr_a(dn1_next[15:6]), .addr_b(dn2_next[15:6]), .data_a(y0_a), .data_b(y0_b)
+  );
+
+  logic signed [17:0] slope2, icpt2, slope_z, icpt_z;
+  always_ff @(posedge clk) begin
+    if (s[43]) begin
+      slope2 <= degenerate2_phi ? 18'sd0 : round_slope(mp[7]);
+      icpt2  <= degenerate2_phi ? 18'sd0 : round_icpt(mp[8]);
+    end
+    if (s[44]) begin
+      slope_z <= degenerate2_z ? 18'sd0 : round_slope(mp[7]);
+      icpt_z  <= degenerate2_z ? 18'sd0 : round_icpt(mp[8]);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Refit residuals and chi-squares
+
+  logic signed [19:0] offset2 [6], offset_z [3];
+  always_ff @(posedge clk) begin
+    if (s[45])
+      for (int layer = 0; layer < 6; layer++) offset2[layer] <= offset_ordinate(yc[layer], icpt2);
+    if (s[46])
+      for (int layer = 0; layer < 3; layer++) offset_z[layer] <= offset_ordinate(uc[layer], icpt_z);
+  end
+
+  // Five r-phi stubs in the first cycle of each step, the sixth with the r-z stubs
+  logic signed [17:0] res2 [5], res2_z [3], q2 [5];
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      res2[k] = residual(offset2[k], mp[7 + k]);
+      q2[k] = sat18(40'(mp[7 + k] >>> 14));
+    end
+    res2[0] = residual(offset2[s[46] ? 0 : 5], mp[7]);
+    for (int k = 0; k < 3; k++) res2_z[k] = residual(offset_z[k], mp[8 + k]);
+  end
+
+  logic [5:0] final_hold;
+  logic [17:0] worst_mag_hold;
+  logic removed_hold, refused_hold;
+  always_ff @(posedge clk)
+    if (s[44]) begin
+      final_hold <= final_mask; worst_mag_hold <= worst_mag;
+      removed_hold <= removed; refused_hold <= refused;
+    end
+
+  logic [21:0] chi_a, chi_b;
+  logic [22:0] chi_phi, chi_z;
+  logic [14:0] f_rphi, f_rz, f_bend_hold;
+  logic [14:0] chi_ge;
+  logic [3:0]  chi_code;
+
+  function automatic logic [21:0] masked_square(input logic keep, input logic signed [35:0] square);
+    return keep ? 22'(clip_square(square)) : 22'd0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (s[50]) begin
+      chi_a <= masked_square(final_hold[0], mp[7]) + masked_square(final_hold[1], mp[8])
+             + masked_square(final_hold[2], mp[9]);
+      chi_b <= masked_square(final_hold[3], mp[10]) + masked_square(final_hold[4], mp[11]);
+      f_bend_hold <= f_bend;
+    end
+    if (s[51]) begin
+      chi_phi <= 23'(chi_a) + 23'(chi_b) + 23'(masked_square(final_hold[5], mp[7]));
+      chi_z   <= 23'(masked_square(final_hold[0], mp[8])) + 23'(masked_square(final_hold[1], mp[9]))
+               + 23'(masked_square(final_hold[2], mp[10]));
+    end
+    if (s[52]) begin
+      f_rphi <= feature_of(chi_phi);
+      f_rz   <= feature_of(chi_z);
+    end
+    if (s[53]) begin
+      logic signed [17:0] partial;
+      partial = 18'(f_rphi) + 18'(f_rz);
+      for (int j = 0; j < 15; j++) chi_ge[j] <= partial >= threshold_left[j];
+    end
+    if (s[54]) begin
+      logic [3:0] count;
+      count = '0;
+      for (int j = 0; j < 15; j++) count += 4'(chi_ge[j]);
+      chi_code <= count;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Track parameters
+
+  logic signed [14:0] rinv_out, phi_ref_out;
+  logic signed [12:0] tanl_out;
+  logic signed [11:0] z0_out;
+  always_ff @(posedge clk)
+    if (s[45]) begin
+      logic signed [18:0] rinv_wide, tanl_wide;
+      logic signed [19:0] phi_wide;
+      logic signed [20:0] z_wide;
+      rinv_wide = 19'(sat18(-40'(slope2))) + 19'sd2;
+      phi_wide  = 20'(phi_cc) * 20'sd4 + 20'(icpt2) + 20'sd4;
+      tanl_wide = 19'(slope_z) + 19'sd4;
+      z_wide    = 21'(z_cc) * 21'sd4 + 21'(icpt_z) - 21'(slope_z) * 21'sd2 + 21'sd4;
+      rinv_out    <= 15'(sat_width(40'(rinv_wide >>> 2), 15));
+      phi_ref_out <= 15'(sat_width(40'(phi_wide >>> 3), 15));
+      tanl_out    <= 13'(sat_width(40'(tanl_wide >>> 3), 13));
+      z0_out      <= 12'(sat_width(40'(z_wide >>> 3), 12));
+    end
+
+  // ------------------------------------------------------------------------
+  // Result
+
+  always_ff @(posedge clk) begin
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= s[LATENCY - 1];
+    if (s[LATENCY - 1]) begin
+      logic [2:0] count, inner;
+      count = '0; inner = '0;
+      for (int layer = 0; layer < 6; layer++) begin
+        count += 3'(final_hold[layer]);
+        if (layer < 3) inner += 3'(final_hold[layer]);
+      end
+      out_res.slot_tag  <= meta_c.slot_tag;
+      out_res.order     <= meta_c.order;
+      out_res.sector    <= meta_c.sector;
+      out_res.cls       <= meta_c.cls;
+      out_res.flags     <= {meta_c.truncated, meta_c.capped, removed_hold};
+      out_res.mask      <= final_hold;
+      out_res.rinv      <= rinv_out;
+      out_res.phi_ref   <= phi_ref_out;
+      out_res.tanl      <= tanl_out;
+      out_res.z0        <= z0_out;
+      out_res.chi2_code <= chi_code;
+      out_res.feature[0] <= 16'(rinv_out);
+      out_res.feature[1] <= 16'(phi_ref_out);
+      out_res.feature[2] <= 16'(tanl_out);
+      out_res.feature[3] <= 16'(z0_out);
+      out_res.feature[4] <= {1'b0, f_rphi};
+      out_res.feature[5] <= {1'b0, f_rz};
+      out_res.feature[6] <= {1'b0, f_bend_hold};
+      out_res.feature[7] <= {1'b0, meta_c.cls, count, inner[1:0], removed_hold, refused_hold,
+                             (worst_mag_hold >> 4) > 18'd63 ? 6'd63 : 6'(worst_mag_hold >> 4)};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Multiplier operands, selected by the stage of the candidate in the window
+
+  // Candidates at least 16 cycles apart never select two sources of one
+  // multiplier at once, so the sources are ORed rather than prioritized.
+  always_ff @(posedge clk) begin
+    logic signed [17:0] a [12];
+    logic signed [17:0] b [12];
+    for (int k = 0; k < 12; k++) begin a[k] = '0; b[k] = '0; end
+
+    // sums and first determinant
+    if (serial_on) begin
+      a[0] |= 18'(serial_cw); b[0] |= 18'(serial_xs);
+      a[1] |= 18'(serial_cw); b[1] |= 18'(serial_os);
+    end
+    if (product_on) begin
+      a[2] |= a_short; b[2] |= 18'(xs_pipe);
+      a[3] |= a_short; b[3] |= 18'(os_pipe);
+    end
+    if (s[14]) begin
+      a[0] |= norm1.n0; b[0] |= norm1.n2;
+      a[1] |= norm1.n1; b[1] |= norm1.n1;
+      a[2] |= norm1.n0; b[2] |= norm1.nxy;
+      a[3] |= norm1.n1; b[3] |= norm1.ny;
+    end
+    if (s[15]) begin
+      a[0] |= norm1.n2; b[0] |= norm1.ny;
+      a[1] |= norm1.n1; b[1] |= norm1.nxy;
+    end
+
+    // first fit tail, first residuals, bend, refit r-phi determinant
+    for (int k = 0; k < 3; k++) begin
+      if (s[25] || s[26]) begin a[4 + k] |= slope1; b[4 + k] |= 18'(xb[s[25] ? k : k + 3]); end
+      if (s[27] || s[28]) begin a[4 + k] |= res1[k]; b[4 + k] |= 18'(spb[s[27] ? k : k + 3]); end
+      if (s[29] || s[30]) begin a[4 + k] |= bend_op[k]; b[4 + k] |= rinv1; end
+      if (s[31] || s[32]) begin a[4 + k] |= db_op[k]; b[4 + k] |= db_op[k]; end
+    end
+    if (s[20]) begin
+      a[4] |= 18'(dn1); b[4] |= 18'(y0_a);
+      a[5] |= ps1;      b[5] |= 18'(y0_a);
+    end
+    if (s[21]) begin a[6] |= qs1; b[6] |= 18'(y0_a); end
+    if (s[22]) begin a[4] |= round_mid(mp[5]); b[4] |= newton_t(mp[4]); end
+    if (s[23]) begin a[5] |= round_mid(mp[6]); b[5] |= t_hold; end
+    if (s[33]) begin
+      a[4] |= refit_phi.n0; b[4] |= refit_phi.n2;
+      a[5] |= refit_phi.n1; b[5] |= refit_phi.n1;
+    end
+    if (s[34]) begin
+      a[4] |= refit_phi.n0; b[4] |= refit_phi.nxy;
+      a[5] |= refit_phi.n1; b[5] |= refit_phi.ny;
+      a[6] |= refit_phi.n2; b[6] |= refit_phi.ny;
+    end
+
+    // refit r-z determinant, both refit reciprocals, refit residuals
+    if (s[34]) begin
+      a[7] |= refit_z.n0;   b[7] |= refit_z.n2;
+      a[8] |= refit_z.n1;   b[8] |= refit_z.n1;
+      a[9] |= refit_phi.n1; b[9] |= refit_phi.nxy;
+    end
+    if (s[35]) begin
+      a[7]  |= refit_z.n0; b[7]  |= refit_z.nxy;
+      a[8]  |= refit_z.n1; b[8]  |= refit_z.ny;
+      a[9]  |= refit_z.n2; b[9]  |= refit_z.ny;
+      a[10] |= refit_z.n1; b[10] |= refit_z.nxy;
+    end
+    if (s[39] || s[40]) begin
+      a[7] |= 18'(dn2); b[7] |= 18'(y0_b);
+      a[8] |= ps2;      b[8] |= 18'(y0_b);
+      a[9] |= qs2;      b[9] |= 18'(y0_b);
+    end
+    if (s[41] || s[42]) begin
+      a[7] |= round_mid(mp[8]); b[7] |= newton_t(mp[7]);
+      a[8] |= round_mid(mp[9]); b[8] |= newton_t(mp[7]);
+    end
+    if (s[44])
+      for (int k = 0; k < 5; k++) begin a[7 + k] |= slope2; b[7 + k] |= 18'(xc[k]); end
+    if (s[45]) begin
+      a[7] |= slope2; b[7] |= 18'(xc[5]);
+      for (int k = 0; k < 3; k++) begin a[8 + k] |= slope_z; b[8 + k] |= 18'(xc[k]); end
+    end
+    if (s[46])
+      for (int k = 0; k < 5; k++) begin a[7 + k] |= res2[k]; b[7 + k] |= 18'(spc[k]); end
+    if (s[47]) begin
+      a[7] |= res2[0]; b[7] |= 18'(spc[5]);
+      for (int k = 0; k < 3; k++) begin a[8 + k] |= res2_z[k]; b[8 + k] |= 18'(szc[k]); end
+    end
+    if (s[48])
+      for (int k = 0; k < 5; k++) begin a[7 + k] |= q2[k]; b[7 + k] |= q2[k]; end
+    if (s[49]) begin
+      a[7] |= q2[0]; b[7] |= q2[0];
+      for (int k = 0; k < 3; k++) begin a[8 + k] |= q2[1 + k]; b[8 + k] |= q2[1 + k]; end
+    end
+  
+    for (int k = 0; k < 12; k++) begin
+      ma[k] <= a[k];
+      mb[k] <= b[k];
+    end
+  end
+
+endmodule

@@ -1,0 +1,193 @@
+// Tree scorer
+
+module tree_scorer
+  import ff_pkg::*;
+(
+  input  logic      clk,
+  input  logic      rst,
+
+  // tree memories
+  input  table_wr_t tree_wr,
+
+  // at most one track every 8 cycles
+  input  logic      in_valid,
+  input  fitres_t   in_res,
+
+  // fixed latency of 19 cycles
+  output logic      out_valid,
+  output graded_t   out_track
+);
+
+  localparam int LANES = 8;
+
+  // Register table writes
+  logic        wr_valid;
+  logic [5:0]  wr_tree;
+  logic [5:0]  wr_node;
+  logic [17:0] wr_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) wr_valid <= 1'b0;
+    else     wr_valid <= tree_wr.we && tree_wr.addr[15:12] == 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    wr_tree  <= tree_wr.addr[11:6];
+    wr_node  <= tree_wr.addr[5:0];
+    wr_word  <= tree_wr.addr[5] ? {10'b0, tree_wr.wdata[7:0]}
+                                : {tree_wr.wdata[18:16], tree_wr.wdata[14:0]};
+  end
+
+  // Capture the track
+  logic [7:0][14:0] feat_in;
+  logic [1:0]       in_tag, held_tag;
+  logic [5:0]       in_order, held_order;
+  track_t           in_word, in_q, held;
+
+  for (genvar f = 0; f < 8; f++) begin : g_feature
+    assign feat_in[f] = in_res.feature[f][15:1];
+  end
+
+  always_comb begin
+    in_word.sector    = in_res.sector;
+    in_word.cls       = in_res.cls;
+    in_word.mask      = in_res.mask;
+    in_word.flags     = in_res.flags;
+    in_word.grade     = '0;
+    in_word.chi2_code = in_res.chi2_code;
+    in_word.rinv      = in_res.rinv;
+    in_word.phi_ref   = in_res.phi_ref;
+    in_word.tanl      = in_res.tanl;
+    in_word.z0        = in_res.z0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      in_tag   <= in_res.slot_tag;
+      in_order <= in_res.order;
+      in_q     <= in_word;
+    end
+  end
+
+  // Issue one tree per lane and cycle
+  logic       issue_on;
+  logic [2:0] issue_tree;
+  logic [2:0] root_tree;
+  logic [2:0] first_tree;
+
+  // The root memory reads tree 0 while idle and tree 1 in the cycle of
+  // in_valid, because a read takes two cycles and tree k is compared k
+  // cycles after the track is sampled.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      issue_on   <= 1'b0;
+      issue_tree <= '0;
+    end else if (in_valid) begin
+      issue_on   <= 1'b1;
+      issue_tree <= 3'd2;
+    end else if (issue_on) begin
+      issue_on   <= issue_tree != 3'd7;
+      issue_tree <= issue_tree + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_tree <= in_valid ? 3'd0 : first_tree + 3'd1;
+  end
+
+  assign root_tree = in_valid ? 3'd1 : issue_tree;
+
+  logic [LANES-1:0][7:0] leaf;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    tree_lane #(.LANE(l)) lane (
+      .clk,
+      .wr_valid, .wr_tree, .wr_node, .wr_word,
+      .root_tree, .first_tree, .feat_load(in_valid), .feat_in,
+      .leaf(leaf[l])
+    );
+  end
+
+  // Track the first and last tree to the sum
+  localparam int FIRST_SUM = 10;   // cycles from in_valid to the first leaf sum
+  localparam int LAST_SUM  = 11;   // cycles from the last root read to the grade
+
+  logic [FIRST_SUM:0] tree_first;
+  logic [LAST_SUM:0]  tree_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tree_first <= '0;
+      tree_last  <= '0;
+    end else begin
+      tree_first <= {tree_first[FIRST_SUM-1:0], in_valid};
+      tree_last  <= {tree_last[LAST_SUM-1:0], issue_on && issue_tree == 3'd7};
+    end
+  end
+
+  // Add the eight leaves of each cycle
+  function automatic logic signed [10:0] wide(input logic [7:0] value);
+    return 11'($signed(value));
+  endfunction
+
+  logic signed [10:0] cycle_sum;
+  logic signed [13:0] partial;
+  logic signed [13:0] grade_sum;
+
+  always_ff @(posedge clk) begin
+    cycle_sum <= ((wide(leaf[0]) + wide(leaf[1])) + (wide(leaf[2]) + wide(leaf[3])))
+               + ((wide(leaf[4]) + wide(leaf[5])) + (wide(leaf[6]) + wide(leaf[7])));
+    if (tree_first[FIRST_SUM])
+      partial <= 14'(cycle_sum);
+    else
+      partial <= partial + 14'(cycle_sum);
+  end
+
+  assign grade_sum = partial + 14'(cycle_sum);
+
+  // Hold the track fields past the next two captures
+  logic [1:0] mid_tag;
+  logic [5:0] mid_order;
+  track_t     mid, word;
+
+  always_ff @(posedge clk) begin
+    if (tree_last[0]) begin
+      mid_tag   <= in_tag;
+      mid_order <= in_order;
+      mid       <= in_q;
+    end
+    if (tree_last[8]) begin
+      held_tag   <= mid_tag;
+      held_order <= mid_order;
+      held       <= mid;
+    end
+  end
+
+  always_comb begin
+    word       = held;
+    word.grade = grade_sum[13:6];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= tree_last[LAST_SUM];
+  end
+
+  always_ff @(posedge clk) begin
+    if (tree_last[LAST_SUM]) begin
+      out_track.slot_tag  <= held_tag;
+      out_track.order     <= held_order;
+      out_track.grade_sum <= grade_sum;
+      out_track.word      <= word;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the input spacing in simulation
+  always @(posedge clk) begin
+    if (in_valid && |tree_first[6:0])
+      $error("tree_scorer: tracks less than 8 cycles apart");
+  end
+`endif
+
+endmodule

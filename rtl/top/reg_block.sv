@@ -1,0 +1,299 @@
+// Register block
+
+module reg_block
+  import ff_pkg::*;
+#(
+  parameter int          NUM_COUNTERS = 64,
+  parameter logic [31:0] IDENT        = 32'h4646_0100,
+  parameter int          MAC_DELAY    = 2048,     // processing cycles
+  parameter int          MAC_PULSE    = 256,
+  // status snapshot {command count, align link, failed, done, busy, event,
+  // trailer seen, trailer event numbers, trailer positions}
+  parameter int          TIMER_STATUS_W = 4 + 2 + 3 + 8 + 4 + 4 * 8 + 4 * 8
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  // register bus, one request at a time
+  input  logic                          req_valid,
+  input  bus_req_t                      req,
+  output logic                          req_ready,
+  output logic                          rsp_valid,
+  output bus_rsp_t                      rsp,
+
+  // processing units
+  input  logic                          units_in_reset,
+  input  logic [6:0]                    slot_pos,
+  input  logic [7:0]                    slot_event,
+  input  logic                          slot_aligned,
+  input  logic                          slot_slipped,
+  output logic                          slot_run,
+
+  // transmit timer commands {align, shift, event add, locked}
+  output logic                          timer_cmd_valid,
+  output logic [20:0]                   timer_cmd,
+  input  logic                          timer_cmd_ready,
+
+  // transmit timer status snapshots
+  input  logic                          timer_status_valid,
+  input  logic [TIMER_STATUS_W-1:0]     timer_status,
+
+  // status levels, synchronized
+  input  logic                          pll_dist_locked,
+  input  logic                          pll_osc_locked,
+  input  logic [3:0]                    link_locked,
+  input  logic [3:0]                    board_id,
+
+  // reset bits {sram, mac, link 3..0, tx, proc}
+  output logic [7:0]                    domain_reset,
+
+  // table writes
+  output table_wr_t [3:0]               geo_wr,
+  output table_wr_t                     win_wr,
+  output table_wr_t                     fit_wr,
+  output table_wr_t                     tree_wr,
+
+  // counter increments
+  input  logic [NUM_COUNTERS-1:0][2:0]  count_add
+);
+
+  // Register addresses
+  localparam logic [19:0] A_IDENT    = 20'h00000;
+  localparam logic [19:0] A_BOARD    = 20'h00001;
+  localparam logic [19:0] A_COMMAND  = 20'h00002;
+  localparam logic [19:0] A_STATE    = 20'h00003;
+  localparam logic [19:0] A_RESET    = 20'h00004;
+  localparam logic [19:0] A_LOCK     = 20'h00005;
+  localparam logic [19:0] A_PHASE    = 20'h00006;
+  localparam logic [19:0] A_TIMER    = 20'h00007;
+  localparam logic [19:0] A_ALIGN    = 20'h00008;
+  localparam logic [19:0] A_TRAILER  = 20'h00010;   // 4 registers
+  localparam logic [19:0] A_COUNTER  = 20'h00100;   // NUM_COUNTERS registers
+
+  // Unpack the timer status
+  logic [3:0][7:0] trailer_pos, trailer_num;
+  logic [3:0]      trailer_seen;
+  logic [7:0]      tx_event;
+  logic            align_busy, align_done, align_failed;
+  logic [1:0]      align_link;
+  logic [3:0]      cmd_count;
+  logic [TIMER_STATUS_W-1:0] status_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                     status_q <= '0;
+    else if (timer_status_valid) status_q <= timer_status;
+  end
+
+  assign {cmd_count, align_link, align_failed, align_done, align_busy, tx_event,
+          trailer_seen, trailer_num, trailer_pos} = status_q;
+
+  // Run control
+  logic configure, draining, start_req, stop_req;
+
+  run_control run (
+    .clk(clk), .rst(rst),
+    .start_req(start_req), .stop_req(stop_req),
+    .slot_pos(slot_pos), .slot_aligned(slot_aligned),
+    .configure(configure), .draining(draining), .slot_run(slot_run)
+  );
+
+  // Handle one request
+  typedef enum logic [1:0] {IDLE, EXECUTE, WAIT_TIMER} bus_state_t;
+  bus_state_t      state;
+  bus_req_t        held;
+  logic [15:0]     phase_value;
+  logic            clear_counters;
+  logic [3:0]      cmd_issued;
+  logic [11:0]     mac_count;
+  logic [7:0]      reset_bits;
+  logic            mac_pulse;
+  logic [31:0]     counter [NUM_COUNTERS];
+  logic            pending_align;
+
+  assign req_ready = (state == IDLE) && !rst;
+
+  assign domain_reset = {reset_bits[7], mac_pulse, reset_bits[5:0]};
+
+  // Decode the held address
+  logic held_geo, held_win, held_fit, held_tree, is_held_table;
+
+  assign held_geo      = (held.addr[19:12] == 8'h01);
+  assign held_win      = (held.addr[19:8] == 12'h020);
+  assign held_fit      = (held.addr[19:8] >= 12'h021) && (held.addr[19:8] <= 12'h023);
+  assign held_tree     = (held.addr[19:14] == 6'b000001);
+  assign is_held_table = held_geo || held_win || held_fit || held_tree;
+
+  // Read mux
+  logic [31:0] read_data;
+  logic        read_ok;
+
+  always_comb begin
+    read_data = '0;
+    read_ok   = 1'b1;
+    case (held.addr)
+      A_IDENT:   read_data = IDENT;
+      A_BOARD:   read_data = {28'b0, board_id};
+      A_COMMAND: read_data = '0;
+      A_STATE:   read_data = {16'b0, slot_event, 3'b0, slot_slipped, slot_aligned,
+                              slot_run, draining, !configure};
+      A_RESET:   read_data = {24'b0, reset_bits};
+      A_LOCK:    read_data = {26'b0, link_locked, pll_osc_locked, pll_dist_locked};
+      A_PHASE:   read_data = {16'b0, phase_value};
+      A_TIMER:   read_data = {20'b0, cmd_count, tx_event};
+      A_ALIGN:   read_data = {26'b0, align_link, 1'b0, align_failed && !pending_align,
+                              align_done && !pending_align, align_busy || pending_align};
+      default: begin
+        if (held.addr[19:2] == A_TRAILER[19:2])
+          read_data = {15'b0, trailer_seen[held.addr[1:0]], trailer_num[held.addr[1:0]],
+                       trailer_pos[held.addr[1:0]]};
+        else if (held.addr >= A_COUNTER && held.addr < A_COUNTER + 20'(NUM_COUNTERS))
+          read_data = counter[held.addr[$clog2(NUM_COUNTERS)-1:0]];
+        else
+          read_ok = 1'b0;
+      end
+    endcase
+  end
+
+  // The align status in the snapshot is stale until the timer has counted
+  // the command that this block sent last.
+  assign pending_align = (cmd_issued != cmd_count);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state           <= IDLE;
+      held            <= '0;
+      rsp_valid       <= 1'b0;
+      rsp             <= '0;
+      start_req       <= 1'b0;
+      stop_req        <= 1'b0;
+      clear_counters  <= 1'b0;
+      reset_bits      <= '0;
+      phase_value     <= '0;
+      timer_cmd_valid <= 1'b0;
+      timer_cmd       <= '0;
+      cmd_issued      <= '0;
+      mac_count       <= '0;
+      mac_pulse       <= 1'b0;
+      geo_wr          <= '0;
+      win_wr          <= '0;
+      fit_wr          <= '0;
+      tree_wr         <= '0;
+    end else begin
+      rsp_valid      <= 1'b0;
+      start_req      <= 1'b0;
+      stop_req       <= 1'b0;
+      clear_counters <= 1'b0;
+      geo_wr[0].we <= 1'b0;
+      geo_wr[1].we <= 1'b0;
+      geo_wr[2].we <= 1'b0;
+      geo_wr[3].we <= 1'b0;
+      win_wr.we  <= 1'b0;
+      fit_wr.we  <= 1'b0;
+      tree_wr.we <= 1'b0;
+
+      // Start the MAC reset late enough for the response to the request that
+      // set it to leave the MAC first. The pulse comes from a flop because it
+      // drives a reset synchronizer directly.
+      mac_pulse <= (mac_count > 12'd1) && (mac_count <= 12'(MAC_PULSE + 1));
+      if (mac_count != 0) begin
+        mac_count <= mac_count - 1'b1;
+        if (mac_count == 1) reset_bits[6] <= 1'b0;
+      end
+
+      if (timer_cmd_valid && timer_cmd_ready) timer_cmd_valid <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (req_valid) begin
+            held  <= req;
+            state <= EXECUTE;
+          end
+        end
+
+        EXECUTE: begin
+          state     <= IDLE;
+          rsp_valid <= 1'b1;
+          rsp.rdata <= '0;
+          rsp.error <= 1'b0;
+          if (!held.write) begin
+            rsp.rdata <= read_data;
+            rsp.error <= !read_ok;
+          end else begin
+            case (held.addr)
+              A_COMMAND: begin
+                // start and align only in the configure state, never start with stop
+                if (((held.wdata[0] || held.wdata[2]) && !configure) ||
+                    (held.wdata[0] && held.wdata[1])) begin
+                  rsp.error <= 1'b1;
+                end else if (held.wdata[2] && (!timer_cmd_ready || timer_cmd_valid)) begin
+                  rsp_valid <= 1'b0;
+                  state     <= WAIT_TIMER;
+                end else begin
+                  start_req      <= held.wdata[0];
+                  stop_req       <= held.wdata[1];
+                  clear_counters <= held.wdata[3];
+                  if (held.wdata[2]) begin
+                    timer_cmd_valid <= 1'b1;
+                    timer_cmd       <= {1'b1, 16'b0, link_locked};
+                    cmd_issued      <= cmd_issued + 1'b1;
+                  end
+                end
+              end
+
+              A_RESET: begin
+                reset_bits <= held.wdata[7:0];
+                if (held.wdata[6] && mac_count == 0) mac_count <= 12'(MAC_DELAY + MAC_PULSE);
+                if (!held.wdata[6] && mac_count != 0) reset_bits[6] <= 1'b1;
+              end
+
+              A_PHASE: begin
+                if (!configure || held.wdata[7:0] >= 8'(TX_SLOT)) begin
+                  rsp.error <= 1'b1;
+                end else if (!timer_cmd_ready || timer_cmd_valid) begin
+                  rsp_valid <= 1'b0;
+                  state     <= WAIT_TIMER;
+                end else begin
+                  phase_value     <= held.wdata[15:0];
+                  timer_cmd_valid <= 1'b1;
+                  timer_cmd       <= {1'b0, held.wdata[15:0], 4'b0};
+                  cmd_issued      <= cmd_issued + 1'b1;
+                end
+              end
+
+              default: begin
+                if (!is_held_table || !configure || units_in_reset) begin
+                  rsp.error <= 1'b1;
+                end else begin
+                  if (held_geo) geo_wr[held.addr[11:10]] <= {1'b1, 6'b0, held.addr[9:0], held.wdata};
+                  if (held_win)  win_wr  <= {1'b1, 8'b0, held.addr[7:0], held.wdata};
+                  if (held_fit)  fit_wr  <= {1'b1, 16'(held.addr - 20'h02100), held.wdata};
+                  if (held_tree) tree_wr <= {1'b1, 2'b0, held.addr[13:0], held.wdata};
+                end
+              end
+            endcase
+          end
+        end
+
+        // Retry once the timer channel is free
+        WAIT_TIMER: begin
+          if (timer_cmd_ready && !timer_cmd_valid) state <= EXECUTE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Counters
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < NUM_COUNTERS; i++) counter[i] <= '0;
+    end else begin
+      for (int i = 0; i < NUM_COUNTERS; i++) begin
+        if (clear_counters) counter[i] <= 32'(count_add[i]);
+        else                counter[i] <= counter[i] + 32'(count_add[i]);
+      end
+    end
+  end
+
+endmodule
