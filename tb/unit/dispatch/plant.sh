@@ -1,0 +1,47 @@
+#!/bin/sh
+# Run the dispatcher tests on a copy of the RTL with one planted bug, which they must catch
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${DISPATCH_BUILD:-${FF_BUILD:-$root/build}/unit/dispatch}/plant
+mkdir -p "$work"
+
+# name, file, sed expression
+bugs="merge_tie|dispatch_merge.sv|s/(result\\[g\\].cls == result\\[e\\].cls \\&\\& g < e)/(result[g].cls == result[e].cls \\&\\& g > e)/
+grid_restart|dispatch_merge.sv|s/ev_grid\\[parity\\]    <= 2'\\(event_num\\) \\+ 2'\\(event_num << 1\\);/ev_grid[parity]    <= 2'd0;/
+grid_off|dispatch_merge.sv|s/in_window <= \\(win0 \\|\\| win1\\) \\&\\& rel\\[1:0\\] == 2'd0;/in_window <= (win0 || win1) \\&\\& rel[0] == 1'b0;/
+inner_cap|dispatch_frame.sv|s/cnt_b < 3'\\(MAX_INNER_STUBS\\)/cnt_b <= 3'(MAX_INNER_STUBS)/
+frame_ahead|dispatch_frame.sv|s/st_done\\[tag\\]  <= event_num == expected;/st_done[tag]  <= 1'b1;/
+filter_rows|dispatch_filter.sv|s/2'd1:    begin rows = head.b; cols = head.c; end/2'd1:    begin rows = head.a; cols = head.c; end/
+z0_address|dispatcher.sv|s/cfg_wr.addr == 16'h0040/cfg_wr.addr == 16'h0041/
+cut_partial|dispatch_walk.sv|s/b_partial = \\(eng == 4'd7/b_partial = (eng == 4'd6/"
+
+rm -f "$work/verdicts"
+echo "$bugs" | while IFS='|' read -r name file expr; do
+  rm -rf "$work/$name"
+  cp -r "$root/rtl/dispatch" "$work/$name"
+  sed -i -E "$expr" "$work/$name/$file"
+  if cmp -s "$root/rtl/dispatch/$file" "$work/$name/$file"; then
+    echo "plant $name: the expression did not change $file"
+    echo missed >> "$work/verdicts"
+    continue
+  fi
+  echo "plant $name in $file"
+  if DISPATCH_RTL="$work/$name" DISPATCH_BUILD="$work/$name/build" sh "$here/run.sh" > "$work/$name.log" 2>&1; then
+    echo "plant $name: not caught"
+    echo missed >> "$work/verdicts"
+  else
+    echo "plant $name: caught, $(tail -1 "$work/$name.log")"
+    echo caught >> "$work/verdicts"
+  fi
+done
+if [ ! -s "$work/verdicts" ]; then
+  echo "plant: no verdicts"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+caught=$(grep -c caught "$work/verdicts")
+missed=$(grep -c missed "$work/verdicts")
+rm -f "$work/verdicts"
+echo "$caught passed, $missed failed"
+[ "$missed" -eq 0 ]

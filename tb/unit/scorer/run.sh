@@ -1,0 +1,49 @@
+#!/bin/sh
+# Tree scorer unit test
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+rtl=${RTL:-$root/rtl}
+build=${BUILD:-${FF_BUILD:-$root/build}/unit/scorer}
+mkdir -p "$build"
+
+echo "build: verilator into $build"
+verilator --binary --timing -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+  --top-module tb_tree_scorer -Mdir "$build/obj" -o sim \
+  "$rtl/pkg/ff_pkg.sv" "$rtl/scorer/tree_ram.sv" "$rtl/scorer/tree_lane.sv" \
+  "$rtl/scorer/tree_scorer.sv" "$here/tb_tree_scorer.sv" > "$build/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$build/obj/sim" ]; then
+  tail -20 "$build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+for case in random ties extreme_max extreme_min gaps reset; do
+  dir="$build/$case"
+  if ! python3 "$here/ref_scorer.py" --case "$case" --seed 7 --out "$dir"; then
+    echo "$case: FAIL (vector generation)"
+    failed=$((failed + 1))
+    continue
+  fi
+  "$build/obj/sim" +dir="$dir" > "$dir/sim.log" 2>&1
+  if grep -q "^PASS" "$dir/sim.log" && ! grep -q "ERROR" "$dir/sim.log"; then
+    echo "$case: $(grep '^PASS' "$dir/sim.log")"
+    passed=$((passed + 1))
+  else
+    echo "$case: FAIL"
+    grep -m5 -E "ERROR|FAIL|fatal" "$dir/sim.log"
+    failed=$((failed + 1))
+  fi
+done
+
+if python3 "$here/cross_models.py"; then
+  passed=$((passed + 1))
+else
+  echo "cross check with the bit-exact model: FAIL"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

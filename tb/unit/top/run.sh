@@ -1,0 +1,68 @@
+#!/bin/sh
+# Top-level unit tests: slot timer, register block, crossings, PLLs, resets, pins
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${FF_BUILD:-$root/build}/unit/top
+mkdir -p "$work"
+cd "$root"
+
+passed=0
+failed=0
+
+# Build one testbench with Verilator and run it
+run_tb() {
+  name=$1; shift
+  echo "top: building $name"
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --top-module "$name" --Mdir "$work/$name" -o sim "$@" > "$work/$name.build.log" 2>&1; then
+    echo "top: FAIL $name does not build, see $work/$name.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "top: running $name"
+  timeout 600 "$work/$name/sim" > "$work/$name.log" 2>&1
+  rc=$?
+  grep -E "^(PASS|FAIL)" "$work/$name.log"
+  p=$(grep -c "^PASS" "$work/$name.log")
+  f=$(grep -c "^FAIL" "$work/$name.log")
+  if [ "$rc" -ne 0 ] || [ "$p" -eq 0 ] || ! grep -q " passed, " "$work/$name.log"; then
+    echo "top: FAIL $name ended without its summary (exit $rc)"
+    f=$((f + 1))
+  fi
+  passed=$((passed + p))
+  failed=$((failed + f))
+}
+
+pkgs="rtl/pkg/ff_pkg.sv $(ls rtl/*/*_pkg.sv | grep -v rtl/pkg/ff_pkg.sv | tr '\n' ' ')"
+
+run_tb tb_slot_timer rtl/pkg/ff_pkg.sv rtl/common/sync_level.sv rtl/top/slot_timer.sv \
+  rtl/top/slot_copy.sv tb/unit/top/tb_slot_timer.sv
+run_tb tb_reg_block rtl/pkg/ff_pkg.sv rtl/top/run_control.sv rtl/top/reg_block.sv \
+  tb/unit/top/tb_reg_block.sv
+run_tb tb_crossings rtl/common/*.sv tb/unit/top/tb_crossings.sv
+run_tb tb_pll rtl/top/pll_dist.sv rtl/top/pll_osc.sv tb/sim/ecp5/ehxplll.v tb/unit/top/tb_pll.sv
+
+# The top level with empty units made from the unit interface headers
+if python3 tb/unit/top/make_stubs.py "$work/stubs"; then
+  run_tb tb_top_resets -DFF_SIM_HOST $pkgs rtl/common/*.sv rtl/top/*.sv "$work"/stubs/*.sv \
+    $(ls rtl/mac/*.sv | grep -v _pkg.sv) tb/sim/ecp5/ehxplll.v tb/sim/ecp5/iddrx1f.v \
+    tb/sim/ecp5/oddrx1f.v tb/sim/ecp5/iddrx2f.v tb/unit/top/tb_top_resets.sv
+else
+  echo "top: FAIL no unit stubs"
+  failed=$((failed + 1))
+fi
+
+# Planted pin faults
+echo "top: running pin cases"
+python3 tb/unit/top/pin_cases.py > "$work/pin_cases.log" 2>&1
+rc=$?
+grep -E "^pins: " "$work/pin_cases.log" | grep -v " passed, "
+p=$(grep -c "rejected as expected\|failed as expected\|plan accepted" "$work/pin_cases.log")
+f=$(grep -c "^pins: FAIL" "$work/pin_cases.log")
+[ "$rc" -ne 0 ] && [ "$f" -eq 0 ] && f=1
+passed=$((passed + p))
+failed=$((failed + f))
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
