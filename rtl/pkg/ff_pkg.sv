@@ -144,6 +144,19 @@ package ff_pkg;
     gstub_t [5:0]      stub;        // indexed by layer
   } tcand_t;
 
+  // Scan engine result: the kept stubs by their index in the bank buffer
+  typedef struct packed {
+    logic [1:0]        slot_tag;
+    logic [5:0]        order;
+    logic [1:0]        sector;
+    logic [3:0]        index;
+    logic [1:0]        cls;
+    logic              truncated;
+    logic              capped;
+    logic [5:0]        mask;        // layers present
+    logic [5:0][6:0]   stub_index;  // bank address {slot_tag, stub_index[l]}, 0 where mask[l] is 0
+  } scan_res_t;                     // 66 bits
+
   // Fit result toward the scorers
   typedef struct packed {
     logic [1:0]         slot_tag;
