@@ -204,7 +204,7 @@ Address            Name      Access Content
 ``0x00010`` + k    TRAILER   R      link *k*: bits 7:0 trailer position, bits
                                     15:8 its frame's event number, bit 16 seen
                                     in the last 160 transmit cycles
-``0x00100`` + n    COUNTER   R      counter *n*, 0 to 63
+``0x00100`` + n    COUNTER   R      counter *n*, 0 to 71
 ``0x00200``-       SRAM      RW     SRAM controller, not built
 ``0x0020F``
 ================== ========= ====== ===========================================
@@ -326,6 +326,10 @@ Counter   Name                      Counts
 58+4j     link *j* old frames       frames sent with ``nodata`` because the
                                     marked buffer held another event
 59+4j     link *j* changed buffer   buffers rewritten while being sent
+64+i      MAC count *i*             the MAC's counts, in the order of
+                                    :doc:`spec/mac` (bad CRC, dropped frames,
+                                    requests run, repeats, session errors,
+                                    sequence errors, busy, malformed)
 ========= ========================= ==========================================
 
 The meaning of each count is set by the unit that raises it (the receiver,

@@ -183,8 +183,8 @@ Index Name               Counts
 7     malformed          requests answered with status 3
 ===== ================== ====================================================
 
-The register block has no free counter input, so ``count_inc`` is not
-connected in ``ff_top`` and these counts cannot be read yet.
+``ff_top`` adds count *i* to register block counter 64 + *i*, so the host
+reads it at word address ``0x00140`` + *i*.
 
 Timing and size
 ---------------

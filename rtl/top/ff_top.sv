@@ -203,6 +203,8 @@ module ff_top
   logic     mac_req_valid;
   bus_req_t mac_req;
 
+  logic [7:0][2:0] mac_count_inc;
+
   host_mac mac (
     .mac_tx_clk(mac_tx_clk), .mac_tx90_clk(mac_tx90_clk), .mac_rst(mac_rst), .board_id(board_id),
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
@@ -210,7 +212,7 @@ module ff_top
     .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
     .proc_clk(proc_clk), .proc_rst(proc_base_rst),
     .bus_req_valid(mac_req_valid), .bus_req(mac_req), .bus_req_ready(bus_req_ready),
-    .bus_rsp_valid(bus_rsp_valid), .bus_rsp(bus_rsp), .count_inc()
+    .bus_rsp_valid(bus_rsp_valid), .bus_rsp(bus_rsp), .count_inc(mac_count_inc)
   );
 
 `ifdef FF_SIM_HOST
@@ -234,8 +236,8 @@ module ff_top
     .d({board_id, osc_locked, dist_locked}), .q({board_id_sync, osc_locked_sync, dist_locked_sync})
   );
 
-  // Counters: rx 0..31, dispatcher 32..47, sorter 48..55, tx 56..63
-  logic [63:0][2:0] count_add;
+  // Counters: rx 0..31, dispatcher 32..47, sorter 48..55, tx 56..63, MAC 64..71
+  logic [71:0][2:0] count_add;
   logic [15:0]      dispatch_count_inc;
   logic [7:0]       sorter_count_inc;
   logic [1:0][3:0]  tx_count_inc;
@@ -249,12 +251,13 @@ module ff_top
     assign count_add[40 + i] = {2'b0, dispatch_count_inc[8 + i]};
     assign count_add[48 + i] = {2'b0, sorter_count_inc[i]};
     assign count_add[56 + i] = tx_count_delta[i / 4][i % 4];
+    assign count_add[64 + i] = mac_count_inc[i];
   end
 
   // Table buses leave the register block registered once more here
   table_wr_t win_wr, fit_wr, tree_wr, win_wr_q, fit_wr_q, tree_wr_q;
 
-  reg_block regs (
+  reg_block #(.NUM_COUNTERS(72)) regs (
     .clk(proc_clk), .rst(proc_base_rst),
     .req_valid(bus_req_valid), .req(bus_req), .req_ready(bus_req_ready),
     .rsp_valid(bus_rsp_valid), .rsp(bus_rsp),
