@@ -190,7 +190,7 @@ checks the bounds on the routed design yet.
 10  ``rx0-3``    ``proc``     link data                 receiver's own asynchronous FIFO    receiver
 11  ``rx0-3``    ``proc``     clock-present toggle      receiver's own watchdog             receiver
 12  ``proc``     ``tx``       transmit buffer, marks    transmitter's own buffer            transmitter
-13  ``mac_rx``,  ``proc``     register bus              MAC, not built                      MAC
+13  ``mac_rx``,  ``proc``     register bus              MAC (:doc:`spec/mac`)               MAC
     ``mac_tx``
 14  ``proc``     ``sram``     spy capture and playback  SRAM controller, not built          SRAM
 === ============ ============ ========================= =================================== =========
@@ -229,7 +229,7 @@ processing         processing base, ``RESET`` bit 0 conversion, dispatcher, scan
 transmit           transmit base, ``RESET`` bit 1   both output links                 slot timer, counters
 input link *k*     processing, ``RESET`` bit 2+k    input link *k*'s processing side  the other links, slot timer
                                                     and crossing FIFO
-MAC                PLL B unlocked, board,           MAC (not built)                   everything else
+MAC                PLL B unlocked, board,           MAC                               everything else
                    ``RESET`` bit 6 (256-cycle
                    pulse)
 SRAM               PLL B unlocked, board,           SRAM controller (not built)       everything else

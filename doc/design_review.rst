@@ -130,8 +130,8 @@ current design and what it gave.
      - minor
      - The MAC keeps the last sequence number and its response and answers a
        repeat from that copy (made exact by rows 20 to 22).
-     - ``models/murphi`` (``make model``); MAC tests wait for the MAC
-     - model passes, MAC not built
+     - ``models/murphi`` (``make model``); ``tb/unit/mac`` case ``repeat``
+     - passes
    * - 13
      - A residual sum as tie-break favours seeds on close layers over a
        longer-lever seed with the true stub.
@@ -199,8 +199,9 @@ current design and what it gave.
      - serious
      - A session starts with an open request (number 0) carrying a new
        session tag, which clears the kept number and response.
-     - ``models/murphi`` host_messages; MAC test plan
-     - model passes, MAC not built
+     - ``models/murphi`` host_messages; ``tb/unit/mac`` cases
+       ``open_reuse`` and ``late_open``
+     - passes
    * - 21
      - A late copy of request 1 arrives after request 2 has run. Its number
        differs from the kept one, so it runs again. A late copy of an open
@@ -209,16 +210,17 @@ current design and what it gave.
      - Only the number one above the kept one runs, any other number except
        the kept one is refused, and a repeated open of the current session
        resets nothing.
-     - ``models/murphi`` host_messages variants
-     - model passes, MAC not built
+     - ``models/murphi`` host_messages variants; ``tb/unit/mac``
+       cases ``late_duplicate`` and ``late_open``
+     - passes
    * - 22
      - A retry that arrives while its original waits for the register bus
        is classified against the old kept number and runs twice.
      - serious
      - The MAC takes one request at a time and drops requests that arrive
        while one runs.
-     - ``models/murphi`` host_pipeline variants
-     - model passes, MAC not built
+     - ``models/murphi`` host_pipeline variants; ``tb/unit/mac`` case ``busy``
+     - passes
    * - 23
      - The beam-spot filter is specified, but no unit evaluates it and the
        ``z0_max`` write reaches only the scan engines, which ignore it, so the

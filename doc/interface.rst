@@ -51,10 +51,8 @@ Port                Dir   Width I/O type   Clock     Function
 The LEDs show, from bit 0: PLL A locked, PLL B locked, input links 0 to 3
 locked, processing copy aligned, events accepted.
 
-The MAC and the SRAM controller are not built yet. Until they are, the image
-holds the PHY in reset (``phy_reset_n`` low), drives ``rgmii_txc``,
-``rgmii_tx_ctl``, ``rgmii_txd`` and ``mdc`` low, releases ``mdio``, keeps the
-SRAM deselected and asleep (``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
+The SRAM controller is not built yet. Until it is, the image keeps the SRAM
+deselected and asleep (``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
 ``sram_cke_n``, ``sram_adv_ld_n`` and ``sram_bw_n`` high, ``sram_zz`` high,
 ``sram_clk`` and ``sram_a`` low) and releases ``sram_dq``.
 
