@@ -12,10 +12,16 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$json" --lpf constraints/ff_top.lpf \
   --placer static --seed "$seed" \
   --textcfg "$out/ff_top.config" --report "$out/report.json" \
-  --placed-svg "$out/placed.svg" -l "$out/pnr.log" > "$out/pnr.stdout" 2>&1
+  --placed-svg "$out/placed.svg" --sdf "$out/ff_top.sdf" \
+  -l "$out/pnr.log" > "$out/pnr.stdout" 2>&1
 rc=$?
 echo "$rc $(( $(date +%s) - start ))" > "$out/pnr.rc"
 echo "pnr: seed $seed finished with exit code $rc after $(( $(date +%s) - start )) s"
+
+# Render the placement for the run record
+if [ -s "$out/placed.svg" ]; then
+  rsvg-convert -w 900 -b white "$out/placed.svg" -o "$out/placed.png" || echo "pnr: no placement picture"
+fi
 
 # Pack the bitstream only from a routed design
 if [ "$rc" -eq 0 ]; then
