@@ -16,6 +16,12 @@ The event sample is the same in both runs (119,832 reconstructable tracks,
 18.07 candidates and 145.9 stubs per event), because the generator did not
 change.
 
+The "after" run was repeated on commit 28bb1c9, in which `models/` is committed
+unchanged, with the same command and seed. It took 59 s and gave every figure
+below digit for digit (efficiency 0.9998 and 0.9976, difference 0.2170 points,
+scan load 0.3514, fit and scorer load 0.5582). The figures in the README name
+that commit.
+
 ## Result
 
 ```
