@@ -23,7 +23,7 @@ Domain          Frequency Source                   Network
 ``mac_tx90``    125 MHz   PLL B ``CLKOS``, 90°     global
 ``mac_rx``      125 MHz   ``rgmii_rxc``            global
 ``sram``        150 MHz   PLL B ``CLKOS2``         global
-``sram_out``    150 MHz   PLL B ``CLKOS3``, 90°    global
+``sram_out``    150 MHz   PLL B ``CLKOS3``, 162°   global
 =============== ========= ======================== ============================
 
 The processing and transmit clocks come from one VCO, so 3 processing cycles
@@ -54,7 +54,7 @@ VCO                720 MHz  750 MHz
 ``CLKOS_CPHASE``   3        3
 ``CLKOS_FPHASE``   4        4
 ``CLKOS2_CPHASE``  2        2
-``CLKOS3_CPHASE``  unused   3
+``CLKOS3_CPHASE``  unused   4
 ``CLKOS3_FPHASE``  unused   2
 ================== ======== ========
 
@@ -62,9 +62,10 @@ The VCO runs at the input frequency times ``CLKFB_DIV`` times ``CLKOP_DIV``,
 because the feedback is taken from ``CLKOP``. An output lags ``CLKOP`` by
 ``CPHASE - CLKOP_CPHASE + (FPHASE - CLKOP_FPHASE)/8`` VCO cycles. The 90° outputs
 of divider 6 therefore lag by 1.5 VCO cycles (2.083 ns at 720 MHz, 2.000 ns at
-750 MHz), and ``sram_out`` by 1.25 VCO cycles (1.667 ns, 90° of 150 MHz).
-The ``sram_out`` phase is the starting value of the SRAM interface budget and
-may change with the SRAM controller, which is not built yet.
+750 MHz), and ``sram_out`` by 2.25 VCO cycles (3.0 ns, 162° of 150 MHz).
+The ``sram_out`` phase comes from the SRAM interface budget in :doc:`spec/sram`,
+where 90° left the read data setup short by 0.23 ns on the assumed SRAM
+figures.
 
 ``ecppll`` picks a 600 MHz VCO for these outputs and cannot then place 90 MHz
 or 150 MHz on a secondary output, so the dividers were set by hand. The phase

@@ -6,7 +6,7 @@ module pll_osc (
   output logic mac_tx_clk,   // 125 MHz
   output logic mac_tx90_clk, // 125 MHz, 90 degrees
   output logic sram_clk,     // 150 MHz
-  output logic sram_out_clk, // 150 MHz, 90 degrees
+  output logic sram_out_clk, // 150 MHz, 3.0 ns late
   output logic locked
 );
 
@@ -39,7 +39,7 @@ module pll_osc (
     .CLKOS2_FPHASE   (0),
     .CLKOS3_ENABLE   ("ENABLED"),
     .CLKOS3_DIV      (5),
-    .CLKOS3_CPHASE   (3),
+    .CLKOS3_CPHASE   (4),
     .CLKOS3_FPHASE   (2)
   ) pll (
     .CLKI         (clk_in),

@@ -93,7 +93,7 @@ module tb_pll;
     check(period(4) > 7.999 && period(4) < 8.001, $sformatf("mac_tx period %0.4f ns", period(4)));
     check(lag(4, 5) > 1.997 && lag(4, 5) < 2.003, $sformatf("mac_tx90 lags mac_tx by %0.3f ns (2.000)", lag(4, 5)));
     check(period(6) > 6.6657 && period(6) < 6.6677, $sformatf("sram period %0.4f ns", period(6)));
-    check(lag(6, 7) > 1.664 && lag(6, 7) < 1.670, $sformatf("sram_out lags sram by %0.3f ns (1.667)", lag(6, 7)));
+    check(lag(6, 7) > 2.997 && lag(6, 7) < 3.003, $sformatf("sram_out lags sram by %0.3f ns (3.000)", lag(6, 7)));
 
     // A PLL reset drops the lock
     rst = 1'b1;

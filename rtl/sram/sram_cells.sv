@@ -1,0 +1,39 @@
+// SRAM I/O register cell declarations for synthesis
+
+`ifdef SYNTHESIS
+(* blackbox *)
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  PD,
+  input  D,
+  input  SP,
+  input  SCLK,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  CD,
+  input  D,
+  input  SP,
+  input  SCLK,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module IFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  CD,
+  input  D,
+  input  SP,
+  input  SCLK,
+  output Q
+);
+endmodule
+`endif
