@@ -428,33 +428,49 @@ refit       M7 to M11      refit r-z determinant and numerators (6), the last   
                            squares (27)
 =========== ============== ==================================================== ==========
 
-The cycles count the product registers after ``in_valid``. While the first
-fit runs, the refit operands for every possible removal, and for no removal,
-are computed one stub per cycle from the held sums by one subtractor and one
-normalizer. Each stub's own sum terms wait for this in a free-running
-circular buffer of 16 entries, which needs no control because every term is
-read exactly eight cycles (seven for the two product terms of the second
-multiplier pair) after it is written. The eleven operand sets go into two
-distributed memories, r-phi and r-z, each holding two candidates, so the
-removal decision only forms a read address. The worst stub is found in two
-steps, layers 0 to 2 one cycle ahead of layers 3 to 5. The r-phi and r-z
-refits share one determinant and reciprocal path, the r-z plane one cycle
-behind. Every barrel shift by a computed amount is split over two cycles,
-whole bytes first.
+The cycles count the product registers after ``in_valid``. The r-phi stubs
+and then the r-z stubs are accumulated on one set of adders, and the r-phi
+sums are copied into holding registers when they are complete.
+
+While the first fit runs, the refit operands for every possible removal, and
+for no removal, are computed one entry per cycle by one subtractor and one
+normalizer. The r-z entries come first (cycles 17 to 20), while the r-z sums
+are still in the accumulators, and the r-phi entries follow from the holding
+registers (cycles 21 to 27). Each stub's own sum terms wait in a free-running
+circular buffer of 16 entries, which is read 4 cycles (r-z) or 14 cycles
+(r-phi) after it is written, one cycle less for the terms of the second
+multiplier pair. The eleven operand sets go into one distributed memory of 16
+entries, the set written *p* cycles after cycle 17 at entry *p*, so the
+removal decision only forms a read address. The r-phi set is read at cycle 32
+and the r-z set at cycle 33. The next candidate writes entry *p* no earlier
+than cycle 33 + *p*, so no entry is overwritten while it is still needed.
+
+The worst stub is found in two steps, layers 0 to 2 one cycle ahead of
+layers 3 to 5. The r-phi and r-z refits share one determinant and reciprocal
+path, the r-z plane one cycle behind. Every barrel shift by a computed amount
+is split over two cycles, whole bytes first. Each residual lane forms the
+offset of its ordinate by the intercept a cycle before the residual, so the
+first fit needs three offset adders and the refit five.
 
 The chi-square thresholds minus the bend feature are formed one per cycle
-from a distributed memory and shifted into a register chain, in any order,
-because the code only counts the thresholds that the total reaches.
+and shifted into a register chain, in any order, because the code only counts
+the thresholds that the total reaches. Each is clamped to 0 to 65535 on the
+way in. This changes no comparison, because ``f_rphi + f_rz`` is at most
+65534, and it keeps the fifteen comparators at 16 bits.
 
-The reciprocal table is one dual-port block RAM, port A for the first fit and
-port B for both refits. The weight and scale words sit in twelve 16-entry
-distributed memories, one per layer and kind, so all six stubs are read in one
-cycle. Each of the three bend lanes has its own copy of the bend scales.
+The weight words sit in six 16-entry distributed memories, one per layer, so
+all six stubs are read in one cycle. The scale words and the chi-square
+thresholds share one block memory of 32-bit words, which yosys maps to two
+DP16KD in true dual-port mode. Port A takes the host writes and reads the
+scale word of layer *L* at cycle 1 + *L*, and port B reads the thresholds at
+cycles 35 to 49. The reciprocal table is one more dual-port block RAM, port A
+for the first fit and port B for both refits, so an engine uses three DP16KD.
+Each of the three bend lanes has its own copy of the bend scales.
 
 Every shared register and multiplier is used by one candidate within 16
-consecutive cycles, and an operand memory slot is reused only by the
-candidate after next, so the engine works for any spacing of at least 16
-cycles, not only on the fit issue grid.
+consecutive cycles, and an operand memory slot is reused only by a later
+candidate after its last read, so the engine works for any spacing of at
+least 16 cycles, not only on the fit issue grid.
 
 Timing and special cases
 ------------------------

@@ -143,7 +143,9 @@ module fit_engine
     end
 
   logic [5:0][3:0]  table_index;
-  logic [5:0][31:0] weight_word, scale_word;
+  logic [5:0][31:0] weight_word;
+  logic [6:0]  scale_addr;
+  logic [31:0] scale_data;
   logic [2:0][3:0]  bend_addr;
   logic [2:0][15:0] bend_data;
   logic [3:0]  threshold_addr;
@@ -151,8 +153,8 @@ module fit_engine
   logic [17:0] remove_threshold;
 
   fit_tables u_tables (
-    .clk, .rst, .cfg_wr, .index(table_index), .weight_word, .scale_word,
-    .bend_addr, .bend_data, .threshold_addr, .threshold_data, .remove_threshold
+    .clk, .rst, .cfg_wr, .index(table_index), .weight_word, .scale_addr, .scale_data,
+    .threshold_addr, .threshold_data, .bend_addr, .bend_data, .remove_threshold
   );
 
 
@@ -165,11 +167,10 @@ module fit_engine
   logic signed [14:0] z_c1;
 
   // Unpack the table ports with constant indices
-  logic [31:0] weight_unpacked [6], scale_unpacked [6];
+  logic [31:0] weight_unpacked [6];
   for (genvar layer = 0; layer < 6; layer++) begin : g_table
     assign table_index[layer]     = index0[layer];
     assign weight_unpacked[layer] = weight_word[layer];
-    assign scale_unpacked[layer]  = scale_word[layer];
   end
 
   always_ff @(posedge clk)
@@ -185,12 +186,24 @@ module fit_engine
         u1[layer]     <= 16'(stub_z[layer]) - 16'(z_c0);
         w1[layer]     <= cand_mask[layer] ? 16'(weight_unpacked[layer]) : 16'd0;
         v1[layer]     <= cand_mask[layer] && layer < 3 ? 16'(weight_unpacked[layer] >> 16) : 16'd0;
-        sp1[layer]    <= 16'(scale_unpacked[layer]);
-        sz1[layer]    <= 16'(scale_unpacked[layer] >> 16);
         bend1[layer]  <= stub_bend[layer];
         mtype1[layer] <= stub_mtype[layer];
       end
     end
+
+  // Read the scale words one layer a cycle, layer L at cycle 1 + L
+  always_comb begin
+    scale_addr = '0;
+    for (int layer = 0; layer < 6; layer++)
+      if (s[1 + layer]) scale_addr |= {index0[layer][3], 3'(layer), index0[layer][2:0]};
+  end
+
+  always_ff @(posedge clk)
+    for (int layer = 0; layer < 6; layer++)
+      if (s[2 + layer]) begin
+        sp1[layer] <= scale_data[15:0];
+        if (layer < 3) sz1[layer] <= scale_data[31:16];
+      end
 
   // Gains and exponents of both planes
   logic [4:0] gain_phi, gain_z;
@@ -295,29 +308,31 @@ module fit_engine
     term_wy <= 34'(mp[1]);
   end
 
-  // Accumulate
-  logic [19:0]        sum0_phi, sum0_z;
-  logic signed [35:0] sum1_phi, sum1_z, sumy_phi, sumy_z;
-  logic signed [37:0] sum2_phi, sum2_z, sumxy_phi, sumxy_z;
+  // Accumulate the r-phi stubs, then the r-z stubs on the same adders
+  logic [19:0]        acc0, hold0;
+  logic signed [35:0] acc1, accy, hold1, holdy;
+  logic signed [37:0] acc2, accxy, hold2, holdxy;
 
   always_ff @(posedge clk) begin
-    if (|s[11:6]) begin
-      sum0_phi <= (s[6] ? 20'd0 : sum0_phi) + 20'(term_w);
-      sum1_phi <= (s[6] ? 36'sd0 : sum1_phi) + 36'(term_a);
-      sumy_phi <= (s[6] ? 36'sd0 : sumy_phi) + 36'(term_wy);
+    if (|s[14:6]) begin
+      acc0 <= (s[6] || s[12] ? 20'd0 : acc0) + 20'(term_w);
+      acc1 <= (s[6] || s[12] ? 36'sd0 : acc1) + 36'(term_a);
+      accy <= (s[6] || s[12] ? 36'sd0 : accy) + 36'(term_wy);
     end
-    if (|s[12:7]) begin
-      sum2_phi  <= (s[7] ? 38'sd0 : sum2_phi) + 38'(mp[2]);
-      sumxy_phi <= (s[7] ? 38'sd0 : sumxy_phi) + 38'(mp[3]);
+    if (|s[15:7]) begin
+      acc2  <= (s[7] || s[13] ? 38'sd0 : acc2) + 38'(mp[2]);
+      accxy <= (s[7] || s[13] ? 38'sd0 : accxy) + 38'(mp[3]);
     end
-    if (|s[14:12]) begin
-      sum0_z <= (s[12] ? 20'd0 : sum0_z) + 20'(term_w);
-      sum1_z <= (s[12] ? 36'sd0 : sum1_z) + 36'(term_a);
-      sumy_z <= (s[12] ? 36'sd0 : sumy_z) + 36'(term_wy);
+
+    // keep the r-phi sums for the refit operands
+    if (s[12]) begin
+      hold0 <= acc0;
+      hold1 <= acc1;
+      holdy <= accy;
     end
-    if (|s[15:13]) begin
-      sum2_z  <= (s[13] ? 38'sd0 : sum2_z) + 38'(mp[2]);
-      sumxy_z <= (s[13] ? 38'sd0 : sumxy_z) + 38'(mp[3]);
+    if (s[13]) begin
+      hold2  <= acc2;
+      holdxy <= accxy;
     end
   end
 
@@ -348,15 +363,13 @@ module fit_engine
   // ------------------------------------------------------------------------
   // First r-phi fit
 
-  logic [1:0] ew_phi, ew_z;
-  always_ff @(posedge clk) begin
-    if (s[12]) ew_phi <= weight_exponent(sum0_phi[19:17]);
-    if (s[15]) ew_z <= weight_exponent(sum0_z[19:17]);
-  end
+  logic [1:0] ew_phi;
+  always_ff @(posedge clk)
+    if (s[12]) ew_phi <= weight_exponent(acc0[19:17]);
 
   norm_t norm1;
   always_ff @(posedge clk)
-    if (s[13]) norm1 <= normalize(sum0_phi, sum1_phi, sum2_phi, sumy_phi, sumxy_phi, ew_phi);
+    if (s[13]) norm1 <= normalize(hold0, hold1, acc2, holdy, accxy, ew_phi);
 
   logic signed [36:0] det1, pnum1, qnum1;
   logic [58:0] dn1_coarse;
@@ -514,8 +527,8 @@ module fit_engine
   end
 
   // ------------------------------------------------------------------------
-  // Compute the refit operands for every possible removal, one stub per cycle
-  // while the sums are still held
+  // Compute the refit operands for every possible removal, one stub per cycle,
+  // r-z first while its sums are still in the accumulators
 
   typedef struct packed {
     logic [16:0]        w;
@@ -533,9 +546,12 @@ module fit_engine
     logic signed [37:0] sxy;
   } sums_t;
 
-  // Keep every stub's terms for eight cycles in a free-running circular buffer.
-  // The product terms arrive a cycle after the others, so they wait one cycle less.
+  // Keep every stub's terms in a free-running circular buffer. An r-z stub is read
+  // 4 cycles after it is written and an r-phi stub 14, and the product terms arrive
+  // a cycle after the others, so they wait one cycle less.
   logic [3:0] term_wptr;
+  logic walk_z;
+  assign walk_z = |s[18:16];
   logic [82:0] term_early_rd;
   logic [71:0] term_late_rd;
   always_ff @(posedge clk)
@@ -544,88 +560,72 @@ module fit_engine
 
   fit_lutram #(.WIDTH(83)) u_term_early (
     .clk, .we(1'b1), .waddr(term_wptr), .wdata({term_w, term_a, term_wy}),
-    .raddr(term_wptr - 4'd8), .rdata(term_early_rd)
+    .raddr(term_wptr + (walk_z ? 4'd12 : 4'd2)), .rdata(term_early_rd)
   );
   fit_lutram #(.WIDTH(72)) u_term_late (
     .clk, .we(1'b1), .waddr(term_wptr), .wdata({mp[2], mp[3]}),
-    .raddr(term_wptr - 4'd7), .rdata(term_late_rd)
+    .raddr(term_wptr + (walk_z ? 4'd13 : 4'd3)), .rdata(term_late_rd)
   );
 
-  // Walk the removals: keep r-phi, drop r-phi stubs 0..5, drop r-z stubs 0..2, keep r-z
+  // Walk the removals: keep r-z, drop r-z stubs 0..2, keep r-phi, drop r-phi stubs 0..5
   terms_t drop_terms;
   logic [1:0] drop_ew_a;
   always_ff @(posedge clk) begin
     logic keep;
-    keep = s[13] | s[23];
+    keep = s[15] | s[19];
     drop_terms <= keep ? '0 : terms_t'({term_early_rd[82:34], term_late_rd[71:36],
                                         term_early_rd[33:0], term_late_rd[35:0]});
-    drop_ew_a  <= |s[23:20] ? ew_z : ew_phi;
+    drop_ew_a  <= |s[18:15] ? weight_exponent(acc0[19:17]) : ew_phi;
   end
 
-  // Subtract the stub's terms from its plane's sums, which are still held, then
-  // normalize in the next cycle
+  // Subtract the stub's terms from its plane's sums, then normalize in the next cycle
   sums_t drop_diff;
   logic [1:0] drop_ew_b;
   always_ff @(posedge clk) begin
     logic z;
-    z = |s[24:21];
-    drop_diff.s0  <= (z ? sum0_z : sum0_phi) - 20'(drop_terms.w);
-    drop_diff.s1  <= (z ? sum1_z : sum1_phi) - 36'(drop_terms.a);
-    drop_diff.s2  <= (z ? sum2_z : sum2_phi) - 38'(drop_terms.axx);
-    drop_diff.sy  <= (z ? sumy_z : sumy_phi) - 36'(drop_terms.wy);
-    drop_diff.sxy <= (z ? sumxy_z : sumxy_phi) - 38'(drop_terms.axy);
+    z = |s[19:16];
+    drop_diff.s0  <= (z ? acc0 : hold0) - 20'(drop_terms.w);
+    drop_diff.s1  <= (z ? acc1 : hold1) - 36'(drop_terms.a);
+    drop_diff.s2  <= (z ? acc2 : hold2) - 38'(drop_terms.axx);
+    drop_diff.sy  <= (z ? accy : holdy) - 36'(drop_terms.wy);
+    drop_diff.sxy <= (z ? accxy : holdxy) - 38'(drop_terms.axy);
     drop_ew_b     <= drop_ew_a;
   end
 
-  // Store the refit operands of every removal and of none, two candidates deep
-  logic tag_in, tag0, tag1, tag2;
-  always_ff @(posedge clk) begin
-    if (rst)           tag_in <= 1'b0;
-    else if (in_valid) tag_in <= !tag_in;
-    if (s[0])  tag0 <= tag_in;
-    if (s[12]) tag1 <= tag0;
-    if (s[28]) tag2 <= tag1;
-  end
-
-  logic [2:0] store_index;
-  logic store_phi, store_z;
-  always_comb begin
-    store_phi = |s[21:15];
-    store_z = |s[25:22];
-    store_index = '0;
-    if (s[15]) store_index = 3'd6;
-    for (int j = 0; j < 6; j++) if (s[16 + j]) store_index |= 3'(j);
-    for (int j = 0; j < 4; j++) if (s[22 + j]) store_index |= 3'(j);
-  end
-
-  norm_t drop_operands_now, norm2_phi_rd, norm2_z_rd;
+  // Store the refit operands of every removal and of none at fixed entries. The
+  // r-z entries 0 (no removal) and 1 to 3 (stubs 0 to 2) go in at cycles 17 to 20,
+  // the r-phi entries 4 (no removal) and 5 to 10 (stubs 0 to 5) at 21 to 27. The
+  // r-phi read is at cycle 32 and the r-z read at 33, and the next candidate writes
+  // entry p no earlier than cycle 33 + p, so nothing is overwritten while needed.
+  norm_t drop_operands_now, norm2_rd;
   assign drop_operands_now = normalize(drop_diff.s0, drop_diff.s1, drop_diff.s2, drop_diff.sy,
                                        drop_diff.sxy, drop_ew_b);
-  logic [2:0] read_phi, read_z;
-  logic [89:0] phi_rd_bits, z_rd_bits;
+  logic [3:0] store_entry, read_entry;
+  logic [89:0] norm2_bits;
+  always_comb begin
+    store_entry = '0;
+    for (int p = 0; p < 11; p++) if (s[17 + p]) store_entry |= 4'(p);
+  end
 
-  fit_lutram #(.WIDTH(90)) u_norm_phi (
-    .clk, .we(store_phi), .waddr({tag1, store_index}), .wdata(drop_operands_now),
-    .raddr({tag2, read_phi}), .rdata(phi_rd_bits)
+  fit_lutram #(.WIDTH(90)) u_norm (
+    .clk, .we(|s[27:17]), .waddr(store_entry), .wdata(drop_operands_now),
+    .raddr(read_entry), .rdata(norm2_bits)
   );
-  fit_lutram #(.WIDTH(90)) u_norm_z (
-    .clk, .we(store_z), .waddr({tag1, store_index}), .wdata(drop_operands_now),
-    .raddr({tag2, read_z}), .rdata(z_rd_bits)
-  );
-  assign norm2_phi_rd = norm_t'(phi_rd_bits);
-  assign norm2_z_rd = norm_t'(z_rd_bits);
+  assign norm2_rd = norm_t'(norm2_bits);
 
   // ------------------------------------------------------------------------
   // First residuals and the worst stub
 
-  logic signed [19:0] offset1 [6];
+  // Offset each lane's ordinate by the intercept a cycle before its residual,
+  // stubs 0 to 2 first, then 3 to 5
+  logic signed [19:0] offset1 [3];
   always_ff @(posedge clk)
-    if (s[26])
-      for (int layer = 0; layer < 6; layer++) offset1[layer] <= offset_ordinate(yb[layer], icpt1);
+    if (s[26] || s[27])
+      for (int k = 0; k < 3; k++) offset1[k] <= offset_ordinate(yb[s[26] ? k : k + 3], icpt1);
 
   logic signed [17:0] res1 [3];
   always_comb
-    for (int k = 0; k < 3; k++) res1[k] = residual(offset1[s[27] ? k : k + 3], mp[4 + k]);
+    for (int k = 0; k < 3; k++) res1[k] = residual(offset1[k], mp[4 + k]);
 
   logic [17:0] qmag [6];
   always_ff @(posedge clk)
@@ -692,19 +692,16 @@ module fit_engine
   end
 
   // Address the stored refit operands of the worst stub, or of no removal
-  function automatic logic [2:0] encode(input logic [5:0] one_hot);
-    logic [2:0] index;
-    index = '0;
-    for (int i = 0; i < 6; i++) if (one_hot[i]) index |= 3'(i);
-    return index;
-  endfunction
-
   always_comb begin
     logic inner_count_low, take;
     inner_count_low = 2'(usedb[0]) + 2'(usedb[1]) + 2'(usedb[2]) < 2'd3;
     take = |win_over && !(|win_px[2:0] && inner_count_low);
-    read_phi = take ? encode(win_px) : 3'd6;
-    read_z = removed_z ? encode({3'b000, win_px[2:0]}) : 3'd3;
+    read_entry = '0;
+    if (s[32]) begin
+      if (!take) read_entry = 4'd4;
+      for (int i = 0; i < 6; i++) if (take && win_px[i]) read_entry |= 4'(5 + i);
+    end else
+      for (int i = 0; i < 3; i++) if (removed_z && win_px[i]) read_entry |= 4'(1 + i);
   end
 
   // ------------------------------------------------------------------------
@@ -742,7 +739,8 @@ module fit_engine
 
   logic [21:0] bend_low, bend_high;
   logic [14:0] f_bend;
-  logic signed [17:0] threshold_left [15];
+  logic [15:0] threshold_left [15];
+  logic [16:0] threshold_hold;
   always_ff @(posedge clk) begin
     if (s[35]) begin
       bend_low  <= 22'(bend_sq[0]) + 22'(bend_sq[1]) + 22'(bend_sq[2]);
@@ -751,10 +749,16 @@ module fit_engine
     if (s[36]) f_bend <= feature_of(23'(bend_low) + 23'(bend_high));
     // Take the bend feature off the thresholds early, one a cycle, so the code needs
     // one addition. Their order does not matter, because the code only counts them.
-    if (s[36]) threshold_addr <= '0;
+    // A threshold arrives two cycles after its address.
+    threshold_hold <= threshold_data;
+    if (s[34]) threshold_addr <= '0;
     else       threshold_addr <= threshold_addr + 4'd1;
     if (|s[51:37]) begin
-      threshold_left[0] <= 18'(threshold_data) - 18'(f_bend);
+      // Clamp to 0..65535, which changes no comparison because f_rphi + f_rz is
+      // at most 65534
+      logic signed [17:0] left;
+      left = 18'(threshold_hold) - 18'(f_bend);
+      threshold_left[0] <= left < 0 ? 16'd0 : |left[17:16] ? 16'hFFFF : 16'(left);
       for (int j = 1; j < 15; j++) threshold_left[j] <= threshold_left[j - 1];
     end
   end
@@ -764,8 +768,8 @@ module fit_engine
 
   norm_t refit_phi, refit_z;
   always_ff @(posedge clk) begin
-    if (s[32]) refit_phi <= norm2_phi_rd;
-    if (s[33]) refit_z <= norm2_z_rd;
+    if (s[32]) refit_phi <= norm2_rd;
+    if (s[33]) refit_z <= norm2_rd;
   end
 
   // ------------------------------------------------------------------------
@@ -835,24 +839,24 @@ module fit_engine
   // ------------------------------------------------------------------------
   // Refit residuals and chi-squares
 
-  logic signed [19:0] offset2 [6], offset_z [3];
+  // Five r-phi stubs in the first cycle of each step, then the sixth in lane 0 and
+  // the r-z stubs in lanes 1 to 3. Each lane's offset is formed a cycle ahead.
+  logic signed [19:0] offset2 [5];
   always_ff @(posedge clk) begin
     if (s[45])
-      for (int layer = 0; layer < 6; layer++) offset2[layer] <= offset_ordinate(yc[layer], icpt2);
-    if (s[46])
-      for (int layer = 0; layer < 3; layer++) offset_z[layer] <= offset_ordinate(uc[layer], icpt_z);
+      for (int k = 0; k < 5; k++) offset2[k] <= offset_ordinate(yc[k], icpt2);
+    if (s[46]) begin
+      offset2[0] <= offset_ordinate(yc[5], icpt2);
+      for (int k = 0; k < 3; k++) offset2[1 + k] <= offset_ordinate(uc[k], icpt_z);
+    end
   end
 
-  // Five r-phi stubs in the first cycle of each step, the sixth with the r-z stubs
-  logic signed [17:0] res2 [5], res2_z [3], q2 [5];
-  always_comb begin
+  logic signed [17:0] res2 [5], q2 [5];
+  always_comb
     for (int k = 0; k < 5; k++) begin
       res2[k] = residual(offset2[k], mp[7 + k]);
       q2[k] = sat18(40'(mp[7 + k] >>> 14));
     end
-    res2[0] = residual(offset2[s[46] ? 0 : 5], mp[7]);
-    for (int k = 0; k < 3; k++) res2_z[k] = residual(offset_z[k], mp[8 + k]);
-  end
 
   logic [5:0] final_hold;
   logic [17:0] worst_mag_hold;
@@ -890,8 +894,8 @@ module fit_engine
       f_rz   <= feature_of(chi_z);
     end
     if (s[53]) begin
-      logic signed [17:0] partial;
-      partial = 18'(f_rphi) + 18'(f_rz);
+      logic [15:0] partial;
+      partial = 16'(f_rphi) + 16'(f_rz);
       for (int j = 0; j < 15; j++) chi_ge[j] <= partial >= threshold_left[j];
     end
     if (s[54]) begin
@@ -1044,7 +1048,7 @@ module fit_engine
       for (int k = 0; k < 5; k++) begin a[7 + k] |= res2[k]; b[7 + k] |= 18'(spc[k]); end
     if (s[47]) begin
       a[7] |= res2[0]; b[7] |= 18'(spc[5]);
-      for (int k = 0; k < 3; k++) begin a[8 + k] |= res2_z[k]; b[8 + k] |= 18'(szc[k]); end
+      for (int k = 0; k < 3; k++) begin a[8 + k] |= res2[1 + k]; b[8 + k] |= 18'(szc[k]); end
     end
     if (s[48])
       for (int k = 0; k < 5; k++) begin a[7 + k] |= q2[k]; b[7 + k] |= q2[k]; end
