@@ -489,6 +489,32 @@ Counters
 Every truncation, cap, drop and error named above has a counter, listed in
 :doc:`interface`.
 
+The counters are kept in one block RAM of 72 words of 32 bits. Each counter
+also has an 8-bit pending count, its registered increment and a clear flag
+in flip-flops, and it reads as its RAM word, or zero while the flag is set,
+plus the pending count and the increment. A scan visits one counter per
+cycle and writes the word back with the pending count added. A host read
+takes the RAM port for one cycle, and the scan waits. Because two host reads
+are never taken at consecutive edges, two write-backs of one counter are at
+most 144 processing cycles apart.
+
+========= =========================================== ======================
+Counters  Source                                      Largest count in 144
+                                                      processing cycles
+========= =========================================== ======================
+0 to 55   receivers, dispatcher, sorter, one bit per  144
+          processing cycle
+56 to 63  transmit count crossings, one pulse per     194
+          120 MHz cycle, plus one source cycle of
+          sampling at each end
+64 to 71  MAC count crossings, one pulse per 125 MHz  202
+          cycle, plus one source cycle at each end
+========= =========================================== ======================
+
+Every pending count therefore fits 8 bits. A new source must keep to the
+same bound, or the pending width must grow (10 bits hold 3 bits every
+cycle).
+
 Efficiency and load
 -------------------
 

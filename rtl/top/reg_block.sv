@@ -3,7 +3,7 @@
 module reg_block
   import ff_pkg::*;
 #(
-  parameter int          NUM_COUNTERS = 64,
+  parameter int          NUM_COUNTERS = 72,
   parameter logic [31:0] IDENT        = 32'h4646_0100,
   parameter int          MAC_DELAY    = 2048,     // processing cycles
   parameter int          MAC_PULSE    = 256,
@@ -107,8 +107,8 @@ module reg_block
   logic [11:0]     mac_count;
   logic [7:0]      reset_bits;
   logic            mac_pulse;
-  logic [31:0]     counter [NUM_COUNTERS];
   logic            pending_align;
+  logic            held_counter;
 
   assign req_ready = (state == IDLE) && !rst;
 
@@ -122,6 +122,20 @@ module reg_block
   assign held_fit      = (held.addr[19:8] >= 12'h021) && (held.addr[19:8] <= 12'h023);
   assign held_tree     = (held.addr[19:14] == 6'b000001);
   assign is_held_table = held_geo || held_win || held_fit || held_tree;
+
+  // Counters
+  logic        counter_read;
+  logic [31:0] counter_value;
+
+  assign counter_read = req_valid && req_ready && !req.write &&
+                        req.addr >= A_COUNTER && req.addr < A_COUNTER + 20'(NUM_COUNTERS);
+
+  counter_bank #(.NUM(NUM_COUNTERS)) counters (
+    .clk(clk), .rst(rst),
+    .clear(clear_counters), .count_add(count_add),
+    .read_en(counter_read), .read_index(req.addr[$clog2(NUM_COUNTERS)-1:0]),
+    .read_value(counter_value)
+  );
 
   // Read mux
   logic [31:0] read_data;
@@ -146,9 +160,7 @@ module reg_block
         if (held.addr[19:2] == A_TRAILER[19:2])
           read_data = {15'b0, trailer_seen[held.addr[1:0]], trailer_num[held.addr[1:0]],
                        trailer_pos[held.addr[1:0]]};
-        else if (held.addr >= A_COUNTER && held.addr < A_COUNTER + 20'(NUM_COUNTERS))
-          read_data = counter[held.addr[$clog2(NUM_COUNTERS)-1:0]];
-        else
+        else if (held.addr < A_COUNTER || held.addr >= A_COUNTER + 20'(NUM_COUNTERS))
           read_ok = 1'b0;
       end
     endcase
@@ -162,6 +174,7 @@ module reg_block
     if (rst) begin
       state           <= IDLE;
       held            <= '0;
+      held_counter    <= 1'b0;
       rsp_valid       <= 1'b0;
       rsp             <= '0;
       start_req       <= 1'b0;
@@ -205,8 +218,9 @@ module reg_block
       case (state)
         IDLE: begin
           if (req_valid) begin
-            held  <= req;
-            state <= EXECUTE;
+            held         <= req;
+            held_counter <= counter_read;
+            state        <= EXECUTE;
           end
         end
 
@@ -216,7 +230,7 @@ module reg_block
           rsp.rdata <= '0;
           rsp.error <= 1'b0;
           if (!held.write) begin
-            rsp.rdata <= read_data;
+            rsp.rdata <= held_counter ? counter_value : read_data;
             rsp.error <= !read_ok;
           end else begin
             case (held.addr)
@@ -281,18 +295,6 @@ module reg_block
 
         default: state <= IDLE;
       endcase
-    end
-  end
-
-  // Counters
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int i = 0; i < NUM_COUNTERS; i++) counter[i] <= '0;
-    end else begin
-      for (int i = 0; i < NUM_COUNTERS; i++) begin
-        if (clear_counters) counter[i] <= 32'(count_add[i]);
-        else                counter[i] <= counter[i] + 32'(count_add[i]);
-      end
     end
   end
 

@@ -38,7 +38,7 @@ pkgs="rtl/pkg/ff_pkg.sv $(ls rtl/*/*_pkg.sv | grep -v rtl/pkg/ff_pkg.sv | tr '\n
 
 run_tb tb_slot_timer rtl/pkg/ff_pkg.sv rtl/common/sync_level.sv rtl/top/slot_timer.sv \
   rtl/top/slot_copy.sv tb/unit/top/tb_slot_timer.sv
-run_tb tb_reg_block rtl/pkg/ff_pkg.sv rtl/top/run_control.sv rtl/top/reg_block.sv \
+run_tb tb_reg_block rtl/pkg/ff_pkg.sv rtl/top/run_control.sv rtl/top/counter_bank.sv rtl/top/reg_block.sv \
   tb/unit/top/tb_reg_block.sv
 run_tb tb_crossings rtl/common/*.sv tb/unit/top/tb_crossings.sv
 run_tb tb_pll rtl/top/pll_dist.sv rtl/top/pll_osc.sv tb/sim/ecp5/ehxplll.v tb/unit/top/tb_pll.sv

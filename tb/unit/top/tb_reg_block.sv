@@ -27,7 +27,7 @@ module tb_reg_block;
   logic [7:0]       domain_reset;
   table_wr_t [3:0]  geo_wr;
   table_wr_t        win_wr, fit_wr, tree_wr;
-  logic [63:0][2:0] count_add = '0;
+  logic [71:0][2:0] count_add = '0;
 
   reg_block dut (
     .clk(clk), .rst(rst),
@@ -83,6 +83,42 @@ module tb_reg_block;
     if (!slot_run && run_q) begin run_fall <= cycle; run_fall_pos <= slot_pos; end
   end
 
+  // Reference counters as the specification defines them, and the value
+  // that each counter read must return, taken at the edge of its request
+  logic [31:0] model [72];
+  bit          expect_counter [$];
+  logic [31:0] expect_value [$];
+  int          counter_reads = 0, counter_errors = 0, largest_pending = 0;
+
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < 72; i++) model[i] = '0;
+      expect_counter.delete();
+      expect_value.delete();
+    end else begin
+      if (rsp_valid && expect_counter.size() > 0) begin
+        logic [31:0] want;
+        want = expect_value.pop_front();
+        if (expect_counter.pop_front()) begin
+          counter_reads++;
+          if (rsp.error || rsp.rdata != want) begin
+            counter_errors++;
+            if (counter_errors <= 8)
+              $display("counter read %08x, expected %08x", rsp.rdata, want);
+          end
+        end
+      end
+      for (int i = 0; i < 72; i++)
+        model[i] = dut.clear_counters ? 32'(count_add[i]) : model[i] + 32'(count_add[i]);
+      if (req_valid && req_ready) begin
+        expect_counter.push_back(!req.write && req.addr >= 20'h00100 && req.addr < 20'h00148);
+        expect_value.push_back(model[req.addr[6:0]]);
+      end
+      for (int i = 0; i < 72; i++)
+        if (int'(dut.counters.sum[i]) > largest_pending) largest_pending = int'(dut.counters.sum[i]);
+    end
+  end
+
   int passed = 0, failed = 0;
 
   task automatic check(input bit ok, input string what);
@@ -124,9 +160,55 @@ module tb_reg_block;
     access(1'b0, addr, '0, rdata, error);
   endtask
 
+  // Every source at its largest rate: one count per cycle from the
+  // processing units, the transmit crossings at 4/3 and the MAC crossings
+  // at 25/18 counts per processing cycle
+  task automatic drive_sources(input int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      @(negedge clk);
+      for (int i = 0; i < 56; i++) count_add[i] = 3'd1;
+      for (int i = 56; i < 64; i++) count_add[i] = 3'((c + 1) * 4 / 3 - c * 4 / 3);
+      for (int i = 64; i < 72; i++) count_add[i] = 3'((c + 1) * 25 / 18 - c * 25 / 18);
+    end
+    @(negedge clk);
+    count_add = '0;
+  endtask
+
+  // Counter reads back to back at the full bus rate, over counters 0 to 3
+  // and 60 to 63 only, so the others see the longest scan interval
+  task automatic read_stream(input int count);
+    int  k = 0;
+    bit  taken;
+    @(negedge clk);
+    req_valid = 1'b1;
+    req = {1'b0, 20'h00100, 32'h0};
+    while (k < count) begin
+      taken = req_ready;
+      @(negedge clk);
+      if (taken) begin
+        k++;
+        req.addr = 20'h00100 + 20'((k % 8 < 4) ? k % 4 : 60 + k % 4);
+      end
+    end
+    req_valid = 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Read every counter and count the reads that differ from the reference
+  task automatic read_all(output int reads, output int errors);
+    logic [31:0] unused;
+    bit          unused_err;
+    int          reads_before = counter_reads, errors_before = counter_errors;
+    for (int i = 0; i < 72; i++) read_reg(20'h00100 + 20'(i), unused, unused_err);
+    @(posedge clk);
+    reads  = counter_reads - reads_before;
+    errors = counter_errors - errors_before;
+  endtask
+
   logic [31:0] data;
   bit          err;
   int          writes_before, stop_cycle, configure_cycle;
+  int          reads, errors, wrong;
 
   initial begin
     // Access in the first cycle after the reset ends
@@ -294,13 +376,67 @@ module tb_reg_block;
     check(!err && data == 32'd20, $sformatf("counter 40 reads %0d (20)", data));
     read_reg(20'h0013F, data, err);
     check(!err && data == 32'd30, $sformatf("counter 63 reads %0d (30)", data));
-    read_reg(20'h00140, data, err);
+    read_reg(20'h00148, data, err);
     check(err, "read past the last counter is refused");
     write_reg(20'h00100, 32'h0, err);
     check(err, "counter write is refused");
     write_reg(20'h00002, 32'h8, err);
     read_reg(20'h00128, data, err);
     check(!err && data == 32'd0, $sformatf("counters cleared, counter 40 reads %0d", data));
+
+    // Increments on every counter in the same cycles
+    for (int c = 0; c < 24; c++) begin
+      @(negedge clk);
+      for (int i = 0; i < 72; i++) count_add[i] = 3'((i * 5 + c * 3) % 8);
+    end
+    @(negedge clk);
+    count_add = '0;
+    read_all(reads, errors);
+    check(reads == 72 && errors == 0,
+          $sformatf("72 counters after 24 cycles of increments on all of them, %0d wrong", errors));
+
+    // Largest source rates for four scan periods, with reads at the full bus rate
+    largest_pending = 0;
+    errors = counter_errors;
+    reads  = counter_reads;
+    fork
+      drive_sources(600);
+      begin
+        repeat (20) @(posedge clk);
+        read_stream(250);
+      end
+    join
+    check(counter_reads - reads == 250 && counter_errors == errors,
+          $sformatf("250 reads during the burst, %0d wrong", counter_errors - errors));
+    $display("largest pending count %0d of %0d", largest_pending, 255);
+    check(largest_pending > 190 && largest_pending < 256,
+          $sformatf("burst reached a pending count of %0d (above 190, below 256)", largest_pending));
+    read_all(reads, errors);
+    check(reads == 72 && errors == 0, $sformatf("72 counters after the burst, %0d wrong", errors));
+
+    // Clear with an increment in the same cycle: the counter holds the increment
+    @(negedge clk);
+    for (int i = 0; i < 72; i++) count_add[i] = 3'd1;
+    repeat (50) @(negedge clk);
+    fork
+      write_reg(20'h00002, 32'h8, err);
+      begin
+        @(negedge clk iff dut.clear_counters);
+        for (int i = 0; i < 72; i++) count_add[i] = 3'(i % 8);
+        @(negedge clk);
+        count_add = '0;
+      end
+    join
+    check(!err, "clear accepted");
+    wrong = 0;
+    for (int i = 0; i < 72; i++) begin
+      read_reg(20'h00100 + 20'(i), data, err);
+      if (err || data != 32'(i % 8)) begin
+        wrong++;
+        if (wrong <= 4) $display("counter %0d reads %0d after the clear (%0d)", i, data, i % 8);
+      end
+    end
+    check(wrong == 0, $sformatf("every counter holds the increment of the clear cycle, %0d wrong", wrong));
 
     // Domain resets: a level per bit, the MAC bit as a delayed pulse
     write_reg(20'h00004, 32'h0000_0086, err);
@@ -319,6 +455,56 @@ module tb_reg_block;
     check(domain_reset == 8'h00, "MAC reset ends by itself");
     read_reg(20'h00004, data, err);
     check(data == 32'h0, "MAC reset bit reads clear after the pulse");
+
+    // Board reset while counting, and a counter read in the first cycle after it
+    @(negedge clk);
+    for (int i = 0; i < 72; i++) count_add[i] = 3'd1;
+    repeat (30) @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    req_valid = 1'b1;
+    req = {1'b0, 20'h00105, 32'h0};
+    @(posedge clk);
+    @(negedge clk);
+    req_valid = 1'b0;
+    @(posedge clk iff rsp_valid);
+    #1;
+    check(!rsp.error && rsp.rdata == 32'd1,
+          $sformatf("counter 5 reads %0d in the first cycle after the reset (1)", rsp.rdata));
+    repeat (10) @(posedge clk);
+    read_all(reads, errors);
+    check(reads == 72 && errors == 0, $sformatf("72 counters after the reset, %0d wrong", errors));
+
+    // Wrap at 2^32 from a preloaded RAM word. The test writes the word while
+    // counter 30 is idle and not held for its write-back.
+    @(negedge clk);
+    count_add = '0;
+    repeat (400) @(negedge clk);
+    while (dut.counters.held_index == 7'd30) @(negedge clk);
+    check(!dut.counters.cleared[30] && dut.counters.pending[30] == '0,
+          "counter 30 idle before the preload");
+    dut.counters.stored[30] = 32'hFFFF_FF80;
+    model[30] = 32'hFFFF_FF80;
+    read_reg(20'h0011E, data, err);
+    check(!err && data == 32'hFFFF_FF80, $sformatf("preloaded counter 30 reads %08x", data));
+    errors = counter_errors;
+    fork
+      begin
+        for (int c = 0; c < 300; c++) begin
+          @(negedge clk);
+          count_add[30] = 3'd1;
+        end
+        @(negedge clk);
+        count_add[30] = '0;
+      end
+      begin
+        repeat (60) read_reg(20'h0011E, data, err);
+      end
+    join
+    read_reg(20'h0011E, data, err);
+    check(!err && data == 32'h0000_00AC && counter_errors == errors,
+          $sformatf("counter 30 wraps to %08x (000000ac), %0d reads wrong", data, counter_errors - errors));
 
     $display("reg block: %0d passed, %0d failed", passed, failed);
     $finish;
