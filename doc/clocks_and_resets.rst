@@ -193,7 +193,9 @@ checks the bounds on the routed design yet.
 12  ``proc``     ``tx``       transmit buffer, marks    transmitter's own buffer            transmitter
 13  ``mac_rx``,  ``proc``     register bus              MAC (:doc:`spec/mac`)               MAC
     ``mac_tx``
-14  ``proc``     ``sram``     spy capture and playback  SRAM controller, not built          SRAM
+14  ``rx0-3``,   ``sram``,    capture, playback,        SRAM controller (:doc:`spec/sram`)  SRAM
+    ``tx``,      ``proc``     register requests
+    ``proc``
 === ============ ============ ========================= =================================== =========
 
 A bundled bus (rows 2, 4, 5 and 6) changes together with its toggle or request
@@ -233,7 +235,7 @@ input link *k*     processing, ``RESET`` bit 2+k    input link *k*'s processing 
 MAC                PLL B unlocked, board,           MAC                               everything else
                    ``RESET`` bit 6 (256-cycle
                    pulse)
-SRAM               PLL B unlocked, board,           SRAM controller (not built)       everything else
+SRAM               PLL B unlocked, board,           SRAM controller                   everything else
                    ``RESET`` bit 7
 ================== ================================ ================================= ====================================
 

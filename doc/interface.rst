@@ -51,10 +51,10 @@ Port                Dir   Width I/O type   Clock     Function
 The LEDs show, from bit 0: PLL A locked, PLL B locked, input links 0 to 3
 locked, processing copy aligned, events accepted.
 
-The SRAM controller is not built yet. Until it is, the image keeps the SRAM
-deselected and asleep (``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
-``sram_cke_n``, ``sram_adv_ld_n`` and ``sram_bw_n`` high, ``sram_zz`` high,
-``sram_clk`` and ``sram_a`` low) and releases ``sram_dq``.
+While the SRAM domain is in reset, the image keeps the SRAM deselected and
+asleep (``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``, ``sram_cke_n``,
+``sram_adv_ld_n``, ``sram_bw_n`` and ``sram_zz`` high) and releases
+``sram_dq``.
 
 Simulation ports
 ~~~~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ Address            Name      Access Content
                                     15:8 its frame's event number, bit 16 seen
                                     in the last 160 transmit cycles
 ``0x00100`` + n    COUNTER   R      counter *n*, 0 to 71
-``0x00200``-       SRAM      RW     SRAM controller, not built
+``0x00200``-       SRAM      RW     SRAM controller, :doc:`spec/sram`
 ``0x0020F``
 ================== ========= ====== ===========================================
 
@@ -337,9 +337,11 @@ their sources.
 SRAM modes
 ----------
 
-The SRAM controller is not built yet, and its registers at ``0x00200`` to
-``0x0020F`` are refused until it is. It will work in four modes and change
-mode only from idle. Writing idle aborts any mode at once.
+The SRAM controller (:doc:`spec/sram`) has its registers at ``0x00200`` to
+``0x0020F``. They answer in every run state and during a processing reset,
+because the controller has a reset of its own (``RESET`` bit 7). It works in
+four modes and changes mode only from idle. Writing idle aborts any mode at
+once.
 
 =================== ===========================================================
 Mode                Behaviour
@@ -347,19 +349,22 @@ Mode                Behaviour
 idle                the SRAM is deselected
 capture input *k*   from the next frame header of link *k*, one 24-bit word
                     and a 12-bit tag per SRAM word, until the host stops it,
-                    the memory is full or the link loses lock, each time at a
-                    frame boundary
+                    the memory is full or the link loses lock
 capture output *j*  from the next frame start of output link *j*, three
                     10-bit words per SRAM word, with the same ends
-playback            events of four frames (576 words) into the processing
-                    domain in place of the four links, one event every fourth
-                    slot, each requested by the processing side from the slot
-                    timer, with a one-event prefetch buffer
+playback            events of four frames (576 words) toward the processing
+                    domain, one event every fourth slot, each requested by
+                    the processing side from the slot timer, with a one-event
+                    prefetch buffer
 host access         reads and writes at explicit addresses
 =================== ===========================================================
 
-At the end of a capture the end address and the cause (host stop, full, lock
-lost, abort) are kept until the next capture starts.
+A capture ends after its last complete frame, and the end address and the
+cause (host stop, full, lock lost, abort) are kept until the next capture
+starts. The register map, word formats and the rules for each end are in
+:doc:`spec/sram`. The event builder does not take the playback words yet, so
+a playback run reads the SRAM and paces its requests but does not replace
+the link frames.
 
 Requests that meet
 ------------------
@@ -395,9 +400,9 @@ counter clear against an increment           the counter holds the increment of 
 MAC reset against its own response           the reset starts 2048 processing cycles after the
                                              write, after the response has left, and clears the
                                              kept session
-capture stop against link loss               the capture ends at the first frame boundary after
-                                             either, and the cause is the one seen first; both
-                                             at one boundary record lock lost
+capture stop against link loss               the capture ends after its last complete frame; a
+                                             stop that was written first keeps host stop as the
+                                             cause, otherwise lock lost is recorded
 playback against link data                   during playback every link frame is ignored by the
                                              event builder, and the links' lock and counters
                                              run as usual

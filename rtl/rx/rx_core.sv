@@ -14,7 +14,13 @@ module rx_core
   output logic            proc_locked,
   output logic            proc_valid,
   output rx_item_t        proc_item,
-  output logic [7:0]      proc_count_inc
+  output logic [7:0]      proc_count_inc,
+
+  // aligned words toward the SRAM capture, receive domain
+  output logic            tap_rst,
+  output logic            tap_valid,
+  output logic [23:0]     tap_word,
+  output logic            tap_frame_start
 );
 
   // Count receive cycles with no reset at all. Bit 2 is the clock-present
@@ -43,6 +49,11 @@ module rx_core
     .rx_clk(rx_clk), .rx_rst(rx_rst), .lane_bits(lane_bits),
     .word_valid(word_valid), .word_index(word_index), .word(word)
   );
+
+  assign tap_rst         = rx_rst;
+  assign tap_valid       = word_valid;
+  assign tap_word        = word;
+  assign tap_frame_start = word_valid && word_index == 8'd0;
 
   rx_deframe deframe (
     .rx_clk(rx_clk), .rx_rst(rx_rst),

@@ -23,7 +23,13 @@ module rx_link
   output logic        proc_locked,
   output logic        proc_valid,
   output rx_item_t    proc_item,
-  output logic [7:0]  proc_count_inc
+  output logic [7:0]  proc_count_inc,
+
+  // aligned words toward the SRAM capture, receive domain
+  output logic        tap_rst,
+  output logic        tap_valid,
+  output logic [23:0] tap_word,
+  output logic        tap_frame_start
 );
 
   // Gear the lanes down to the receive clock
@@ -43,7 +49,9 @@ module rx_link
     .rx_clk(rx_clk), .lane_bits(lane_bits),
     .trailer_toggle(trailer_toggle), .trailer_event(trailer_event),
     .proc_clk(proc_clk), .proc_rst(proc_rst), .proc_locked(proc_locked),
-    .proc_valid(proc_valid), .proc_item(proc_item), .proc_count_inc(proc_count_inc)
+    .proc_valid(proc_valid), .proc_item(proc_item), .proc_count_inc(proc_count_inc),
+    .tap_rst(tap_rst), .tap_valid(tap_valid), .tap_word(tap_word),
+    .tap_frame_start(tap_frame_start)
   );
 
 endmodule

@@ -70,7 +70,7 @@ module ff_top
   // Resets
   logic [7:0] domain_reset;
   logic       dist_arst, osc_arst;
-  logic       proc_base_rst, tx_base_rst, proc_rst, tx_rst, mac_rst, sram_rst;
+  logic       proc_base_rst, tx_base_rst, proc_rst, tx_rst, tx_tap_rst, mac_rst, sram_rst;
   logic [3:0] link_rst;
 
   assign dist_arst = board_arst || !dist_locked;
@@ -80,6 +80,7 @@ module ff_top
   reset_sync tx_base_sync   (.clk(tx_clk_int),   .arst(dist_arst), .rst(tx_base_rst));
   reset_sync proc_sync      (.clk(proc_clk),     .arst(dist_arst || domain_reset[0]), .rst(proc_rst));
   reset_sync tx_sync        (.clk(tx_clk_int),   .arst(dist_arst || domain_reset[1]), .rst(tx_rst));
+  reset_sync tx_tap_sync    (.clk(tx_clk_int),   .arst(dist_arst || domain_reset[1]), .rst(tx_tap_rst));
   reset_sync mac_sync       (.clk(mac_tx_clk),   .arst(osc_arst || domain_reset[6]),  .rst(mac_rst));
   reset_sync sram_sync      (.clk(sram_clk_int), .arst(osc_arst || domain_reset[7]),  .rst(sram_rst));
 
@@ -97,6 +98,17 @@ module ff_top
     );
   end
 
+  // Words toward the SRAM capture
+  logic [3:0]        tap_rx_rst, tap_rx_valid, tap_rx_start;
+  logic [3:0][23:0]  tap_rx_word;
+  logic [1:0][9:0]   tap_tx_word;
+  logic [1:0]        tap_tx_start;
+
+  // SRAM register requests from the register block
+  logic              sram_reg_valid, sram_reg_write, sram_reg_done, sram_reg_error;
+  logic [3:0]        sram_reg_addr;
+  logic [31:0]       sram_reg_wdata, sram_reg_rdata;
+
   // Input links
   logic [3:0]       trailer_toggle, link_locked, rx_valid;
   logic [3:0][7:0]  trailer_event, rx_count_inc;
@@ -105,10 +117,11 @@ module ff_top
   conv_item_t [3:0] conv_item;
   table_wr_t [3:0]  geo_wr, geo_wr_q;
 
-  // Only link 3's geared clocks have a load, the anchor below
+  // Only link 3's edge clock has a load, the anchor below
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] gear_edge_clk, gear_clk;
+  logic [3:0] gear_edge_clk;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0] gear_clk;
 
   for (genvar k = 0; k < 4; k++) begin : input_link
     rx_link #(.LINK(k)) rx (
@@ -117,7 +130,9 @@ module ff_top
       .trailer_toggle(trailer_toggle[k]), .trailer_event(trailer_event[k]),
       .proc_clk(proc_clk), .proc_rst(link_rst[k]),
       .proc_locked(link_locked[k]), .proc_valid(rx_valid[k]), .proc_item(rx_item[k]),
-      .proc_count_inc(rx_count_inc[k])
+      .proc_count_inc(rx_count_inc[k]),
+      .tap_rst(tap_rx_rst[k]), .tap_valid(tap_rx_valid[k]), .tap_word(tap_rx_word[k]),
+      .tap_frame_start(tap_rx_start[k])
     );
 
     stub_convert convert (
@@ -270,7 +285,11 @@ module ff_top
     .link_locked(link_locked), .board_id(board_id_sync),
     .domain_reset(domain_reset),
     .geo_wr(geo_wr), .win_wr(win_wr), .fit_wr(fit_wr), .tree_wr(tree_wr),
-    .count_add(count_add)
+    .count_add(count_add),
+    .sram_reg_valid(sram_reg_valid), .sram_reg_write(sram_reg_write),
+    .sram_reg_addr(sram_reg_addr), .sram_reg_wdata(sram_reg_wdata),
+    .sram_reg_done(sram_reg_done), .sram_reg_error(sram_reg_error),
+    .sram_reg_rdata(sram_reg_rdata)
   );
 
   always_ff @(posedge proc_clk or posedge proc_base_rst) begin
@@ -409,7 +428,8 @@ module ff_top
       .proc_clk(proc_clk), .buf_we(buf_we[j]), .buf_addr(buf_addr[j]), .buf_data(buf_data[j]),
       .mark_valid(mark_valid[j]), .mark_event(mark_event[j]),
       .pin_clk(tx_clk[j]), .pin_data(tx_data[5 * j +: 5]),
-      .count_inc(tx_count_inc[j])
+      .count_inc(tx_count_inc[j]),
+      .tap_word(tap_tx_word[j]), .tap_frame_start(tap_tx_start[j])
     );
 
     // Count in the transmit domain, which no transmit-only reset clears
@@ -421,9 +441,30 @@ module ff_top
     end
   end
 
-  // SRAM spy
-  sram_spy spy (
+  // SRAM capture, playback and host access
+  logic              play_request;
+
+  // Request a playback event at the start of every fourth slot
+  assign play_request = slot_pos == 7'd0 && slot_event[1:0] == 2'd0;
+
+  // Playback words have no consumer until the event builder takes them
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              play_active;
+  logic [3:0]        play_valid, play_frame_start;
+  logic [3:0][23:0]  play_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  sram_ctrl sram (
     .sram_clk(sram_clk_int), .sram_out_clk(sram_out_clk), .sram_rst(sram_rst),
+    .proc_clk(proc_clk), .proc_rst(proc_base_rst),
+    .reg_valid(sram_reg_valid), .reg_write(sram_reg_write), .reg_addr(sram_reg_addr),
+    .reg_wdata(sram_reg_wdata), .reg_done(sram_reg_done), .reg_error(sram_reg_error),
+    .reg_rdata(sram_reg_rdata),
+    .rx_clk(gear_clk), .rx_rst(tap_rx_rst), .rx_word(tap_rx_word), .rx_word_valid(tap_rx_valid),
+    .rx_frame_start(tap_rx_start), .rx_locked(link_locked),
+    .tx_clk(tx_clk_int), .tx_rst(tx_tap_rst), .tx_word(tap_tx_word), .tx_frame_start(tap_tx_start),
+    .play_request(play_request), .play_active(play_active),
+    .play_valid(play_valid), .play_word(play_word), .play_frame_start(play_frame_start),
     .pin_clk(sram_clk), .pin_cke_n(sram_cke_n), .pin_ce_n(sram_ce_n),
     .pin_adv_ld_n(sram_adv_ld_n), .pin_we_n(sram_we_n), .pin_oe_n(sram_oe_n),
     .pin_bw_n(sram_bw_n), .pin_zz(sram_zz), .pin_a(sram_a), .pin_dq(sram_dq)

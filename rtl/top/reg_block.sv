@@ -54,7 +54,16 @@ module reg_block
   output table_wr_t                     tree_wr,
 
   // counter increments
-  input  logic [NUM_COUNTERS-1:0][2:0]  count_add
+  input  logic [NUM_COUNTERS-1:0][2:0]  count_add,
+
+  // SRAM controller registers, one request at a time
+  output logic                          sram_reg_valid,
+  output logic                          sram_reg_write,
+  output logic [3:0]                    sram_reg_addr,
+  output logic [31:0]                   sram_reg_wdata,
+  input  logic                          sram_reg_done,
+  input  logic                          sram_reg_error,
+  input  logic [31:0]                   sram_reg_rdata
 );
 
   // Register addresses
@@ -98,7 +107,7 @@ module reg_block
   );
 
   // Handle one request
-  typedef enum logic [1:0] {IDLE, EXECUTE, WAIT_TIMER} bus_state_t;
+  typedef enum logic [1:0] {IDLE, EXECUTE, WAIT_TIMER, WAIT_SRAM} bus_state_t;
   bus_state_t      state;
   bus_req_t        held;
   logic [15:0]     phase_value;
@@ -122,6 +131,14 @@ module reg_block
   assign held_fit      = (held.addr[19:8] >= 12'h021) && (held.addr[19:8] <= 12'h023);
   assign held_tree     = (held.addr[19:14] == 6'b000001);
   assign is_held_table = held_geo || held_win || held_fit || held_tree;
+
+  // The SRAM block at 0x00200 answers on its own, in any state and reset
+  logic held_sram;
+
+  assign held_sram      = (held.addr[19:4] == 16'h0020);
+  assign sram_reg_write = held.write;
+  assign sram_reg_addr  = held.addr[3:0];
+  assign sram_reg_wdata = held.wdata;
 
   // Counters
   logic        counter_read;
@@ -177,6 +194,7 @@ module reg_block
       held_counter    <= 1'b0;
       rsp_valid       <= 1'b0;
       rsp             <= '0;
+      sram_reg_valid  <= 1'b0;
       start_req       <= 1'b0;
       stop_req        <= 1'b0;
       clear_counters  <= 1'b0;
@@ -193,6 +211,7 @@ module reg_block
       tree_wr         <= '0;
     end else begin
       rsp_valid      <= 1'b0;
+      sram_reg_valid <= 1'b0;
       start_req      <= 1'b0;
       stop_req       <= 1'b0;
       clear_counters <= 1'b0;
@@ -229,7 +248,11 @@ module reg_block
           rsp_valid <= 1'b1;
           rsp.rdata <= '0;
           rsp.error <= 1'b0;
-          if (!held.write) begin
+          if (held_sram) begin
+            rsp_valid      <= 1'b0;
+            sram_reg_valid <= 1'b1;
+            state          <= WAIT_SRAM;
+          end else if (!held.write) begin
             rsp.rdata <= held_counter ? counter_value : read_data;
             rsp.error <= !read_ok;
           end else begin
@@ -285,6 +308,16 @@ module reg_block
                 end
               end
             endcase
+          end
+        end
+
+        // Pass the SRAM controller's answer on
+        WAIT_SRAM: begin
+          if (sram_reg_done) begin
+            state     <= IDLE;
+            rsp_valid <= 1'b1;
+            rsp.error <= sram_reg_error;
+            rsp.rdata <= sram_reg_rdata;
           end
         end
 

@@ -21,7 +21,11 @@ module tx_link
 
   output wire          pin_clk,
   output wire  [4:0]   pin_data,
-  output logic [3:0]   count_inc      // transmit domain pulses
+  output logic [3:0]   count_inc,     // transmit domain pulses
+
+  // output words toward the SRAM capture, transmit domain
+  output logic [9:0]   tap_word,
+  output logic         tap_frame_start
 );
 
   logic [9:0] out_word;
@@ -31,6 +35,10 @@ module tx_link
     .proc_clk, .buf_we, .buf_addr, .buf_data, .mark_valid, .mark_event,
     .out_word, .count_inc
   );
+
+  // Word 0 of a frame sits in the output register while slot_pos reads 23
+  assign tap_word        = out_word;
+  assign tap_frame_start = slot_pos == 8'(TX_FIRST_WORD % TX_SLOT - 1);
 
   // Drive the lanes, bit 2l+1 first
   for (genvar l = 0; l < 5; l++) begin : g_lane

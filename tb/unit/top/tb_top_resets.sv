@@ -86,8 +86,8 @@ module tb_top_resets;
     last_pos <= dut.tx_slot_pos;
   end
 
-  // Safe pin levels while the MAC and SRAM controller are placeholders
-  task automatic check_safe_pins(input string when);
+  // Safe pin levels: PHY in reset, SRAM deselected, its clock enable high only in reset
+  task automatic check_safe_pins(input string when, input bit in_reset);
     // A two-state simulator cannot see the released buses
     bit released;
 `ifdef VERILATOR
@@ -96,7 +96,7 @@ module tb_top_resets;
     released = (sram_dq === 36'hz) && (mdio === 1'bz);
 `endif
     check(phy_reset_n === 1'b0 && sram_ce_n === 1'b1 && sram_we_n === 1'b1 && sram_oe_n === 1'b1 &&
-          sram_bw_n === 4'hF && sram_cke_n === 1'b1 && released,
+          sram_bw_n === 4'hF && (sram_cke_n === 1'b1 || !in_reset) && released,
           $sformatf("%s: PHY held in reset, SRAM deselected, buses released (%b %b %b %b %h %b %h %b)", when,
                     phy_reset_n, sram_ce_n, sram_we_n, sram_oe_n, sram_bw_n, sram_cke_n, sram_dq, mdio));
   endtask
@@ -108,7 +108,7 @@ module tb_top_resets;
 
   initial begin
     #1;
-    check_safe_pins("in board reset");
+    check_safe_pins("in board reset", 1'b1);
     check(dut.proc_base_rst === 1'b1 && dut.tx_base_rst === 1'b1 && dut.proc_rst === 1'b1,
           "every domain in reset with the board reset");
 
@@ -231,7 +231,7 @@ module tb_top_resets;
     read_reg(20'h00008, data, err);
     check(!err && data[2:0] == 3'b100, $sformatf("align with no locked link fails (%08x)", data));
 
-    check_safe_pins("after the resets");
+    check_safe_pins("after the resets", 1'b0);
 
     // Board reset in mid-run clears the timer
     rst_n = 1'b0;
