@@ -97,7 +97,8 @@ the host loads a forest. No reset changes the table.
 
 The register block accepts table writes only in the configure state. A tree
 write while a track is being graded can change that track's grade, because
-the write takes the memory port from the read for one cycle. The scorer
+the write takes the ports of every lane's memories from the reads for one
+cycle. The scorer
 ignores table writes while its reset is asserted.
 
 Scorer organization
@@ -124,8 +125,13 @@ A node is stored as the 18-bit word ``{f[2:0], T[14:0]}``, which is exactly
 one port of a DP16KD block RAM in its 1,024 by 18 mode. Each block RAM holds
 two memories of one lane, one on each port: levels 0 and 4, levels 1 and 3,
 and level 2 with the leaves. A scorer therefore uses 24 block RAMs for its 48
-memories. A table write takes the port of its memory for one cycle, and a
-leaf write uses the byte enable of its half of the leaf pair.
+memories. A leaf write uses the byte enable of its half of the leaf pair.
+
+A table write takes one cycle of every memory port in all eight lanes, not
+only the port of the written memory, because the lanes share one multiplexer
+between the read and the write address. Only the written memory has its
+write enable asserted, and the other ports read an unrelated word in that
+cycle.
 
 A track occupies the scorer for eight cycles. In each of them every lane
 starts one of its trees, tree *k* in cycle *k* of the eight, so that the
@@ -136,11 +142,46 @@ level's memory from that register. The leaf pair is read together with level
 while the scorer is idle and tree 1 in the cycle of ``in_valid``, which hides
 its read behind the sampling of the track.
 
-The eight features are held in a register per level, and the copy of level
-*d* is loaded 2\ *d* cycles after the copy of level 0, so that a new track
-can start while the trees of the previous one are still in the lower levels.
-The eight leaves of a cycle are added in one stage and accumulated over the
-eight cycles.
+Every comparison selects one of the eight features by the node's index *f*.
+Levels 0 to 3 select from feature registers, one copy per level, and the
+copy of level *d* is loaded 2\ *d* cycles after the copy of level 0, so that
+a new track can start while the trees of the previous one are still in the
+lower levels. The copies are shared by all lanes. Level 4 reads its feature
+from a 16-word distributed memory in each lane, addressed by ``{h, f}``. The
+scorer writes the eight features of a track into half *h* of every lane's
+memory, feature *j* in the cycle *j* + 1 after ``in_valid``, and each track
+takes the other half, so the last level of the previous track still reads
+its own features. Level 4 compares tree 0 nine cycles after ``in_valid``, one
+cycle after the last feature is written. A level *d* below 4 compares tree 0
+in cycle 2\ *d* + 1, before the stream could have written all features,
+which is why those levels keep their registers.
+
+The lane leaves of a cycle are registered, added in one stage and
+accumulated over the eight cycles.
+
+Resources
+---------
+
+One scorer, synthesized alone with ``synth_ecp5`` and placed out of context
+at 120 MHz (``runs/ooc-scorer-area.md``), uses the following. The eight-way
+feature multiplexers of levels 0 to 3 take 1,920 of the LUT4, four per bit
+on 32 comparators, with the two upper select levels placed on PFUMX and
+L6MUX21 by hand. Each distributed memory of level 4 is four TRELLIS_DPR16X4,
+and nextpnr places every TRELLIS_DPR16X4 in six LUT positions.
+
+================ ======= ==================================================
+Resource         Count   Use
+================ ======= ==================================================
+LUT4             2,513   feature multiplexers, address and write decode,
+                         leaf selection and sum
+CCU2C            295     40 comparators, leaf sum and accumulator
+PFUMX            1,061   upper levels of the feature multiplexers
+L6MUX21          523     top level of the feature multiplexers
+TRELLIS_DPR16X4  32      level 4 feature memories, four per lane
+DP16KD           24      node and leaf memories, three per lane
+TRELLIS_COMB     3,469   after packing
+TRELLIS_FF       2,029   feature copies, node registers, track fields
+================ ======= ==================================================
 
 Timing
 ------

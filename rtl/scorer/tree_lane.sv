@@ -3,73 +3,48 @@
 module tree_lane #(
   parameter int LANE = 0
 ) (
-  input  logic              clk,
+  input  logic                   clk,
 
-  // table write, already split into tree and node
-  input  logic              wr_valid,
-  input  logic [5:0]        wr_tree,
-  input  logic [5:0]        wr_node,
-  input  logic [17:0]       wr_word,
+  // table write, already decoded into lane, memory and word
+  input  logic                   wr_valid,
+  input  logic [2:0]             wr_lane,
+  input  logic [5:0]             wr_level,
+  input  logic [7:0]             wr_addr,
+  input  logic [1:0]             wr_be,
+  input  logic [17:0]            wr_word,
 
   // root read address and tree at the root comparison
-  input  logic [2:0]        root_tree,
-  input  logic [2:0]        first_tree,
-  input  logic              feat_load,
-  input  logic [7:0][14:0]  feat_in,
+  input  logic [2:0]             root_tree,
+  input  logic [2:0]             first_tree,
+  input  logic                   first_half,
 
-  output logic signed [7:0] leaf
+  // feature registers of levels 0 to 3
+  input  logic [3:0][7:0][14:0]  feat,
+
+  // feature stream into the level 4 memory
+  input  logic                   stream_we,
+  input  logic [3:0]             stream_addr,
+  input  logic [14:0]            stream_data,
+
+  output logic [7:0]             leaf
 );
 
   localparam int LEVELS = 5;
-  localparam int STEP   = 2;     // cycles per level
 
-  // Decode table writes
+  // Register the table write
   logic [5:0]  we;               // levels 0..4, leaf pairs
+  logic        wr_cycle;
   logic [1:0]  be;
   logic [7:0]  waddr;
   logic [17:0] wdata;
 
   always_ff @(posedge clk) begin
-    we    <= '0;
-    be    <= 2'b11;
-    waddr <= '0;
-    wdata <= wr_word;
-    if (wr_valid && wr_tree[5:3] == 3'(LANE)) begin
-      if (wr_node[5]) begin
-        we[5] <= 1'b1;
-        be    <= wr_node[0] ? 2'b10 : 2'b01;
-        waddr <= {1'b0, wr_tree[2:0], wr_node[4:1]};
-        wdata <= {1'b0, wr_word[7:0], 1'b0, wr_word[7:0]};
-      end else if (wr_node == 6'd0) begin
-        we[0] <= 1'b1;
-        waddr <= {5'b0, wr_tree[2:0]};
-      end else if (wr_node <= 6'd2) begin
-        we[1] <= 1'b1;
-        waddr <= {4'b0, wr_tree[2:0], 1'(wr_node - 6'd1)};
-      end else if (wr_node <= 6'd6) begin
-        we[2] <= 1'b1;
-        waddr <= {3'b0, wr_tree[2:0], 2'(wr_node - 6'd3)};
-      end else if (wr_node <= 6'd14) begin
-        we[3] <= 1'b1;
-        waddr <= {2'b0, wr_tree[2:0], 3'(wr_node - 6'd7)};
-      end else if (wr_node <= 6'd30) begin
-        we[4] <= 1'b1;
-        waddr <= {1'b0, wr_tree[2:0], 4'(wr_node - 6'd15)};
-      end
-    end
-  end
-
-  // Copy the features for each level as the track reaches it
-  localparam int LOAD_LEN = STEP * (LEVELS - 1);
-
-  logic [LOAD_LEN:1]            load;
-  logic [LEVELS-1:0][7:0][14:0] feat;
-
-  always_ff @(posedge clk) begin
-    load <= {load[LOAD_LEN-1:1], feat_load};
-    if (feat_load) feat[0] <= feat_in;
-    for (int d = 1; d < LEVELS; d++)
-      if (load[STEP*d]) feat[d] <= feat[d-1];
+    for (int m = 0; m <= LEVELS; m++)
+      we[m] <= wr_valid && wr_lane == 3'(LANE) && wr_level[m];
+    wr_cycle <= wr_valid;
+    be       <= wr_be;
+    waddr    <= wr_addr;
+    wdata    <= wr_word;
   end
 
   // Register every block RAM output
@@ -80,34 +55,55 @@ module tree_lane #(
     node_q <= node;
   end
 
-  // Compare each level
-  logic [LEVELS-1:0] right;
-
-  for (genvar d = 0; d < LEVELS; d++) begin : g_level
-    assign right[d] = $signed(feat[d][node_q[d][17:15]]) >= $signed(node_q[d][14:0]);
-  end
-
-  // Carry tree and path two cycles per level
+  // Carry tree, memory half and path two cycles per level
   logic [2:0] tree [LEVELS];
+  logic       half [LEVELS];
   logic [3:0] path [LEVELS];
+  logic [LEVELS-1:0] right;
 
   always_comb begin
     tree[0] = first_tree;
+    half[0] = first_half;
     path[0] = '0;
   end
 
   for (genvar d = 1; d < LEVELS; d++) begin : g_step
     logic [2:0] tree_mid;
+    logic       half_mid;
     logic [3:0] path_mid;
 
     always_ff @(posedge clk) begin
       tree_mid <= tree[d-1];
+      half_mid <= half[d-1];
       path_mid <= {path[d-1][2:0], right[d-1]};
       tree[d]  <= tree_mid;
+      half[d]  <= half_mid;
       path[d]  <= path_mid;
     end
   end
 
+  // Select the feature of levels 0 to 3 from registers
+  logic [LEVELS-1:0][14:0] value;
+
+  for (genvar d = 0; d < LEVELS - 1; d++) begin : g_select
+    feature_mux select (.feat(feat[d]), .index(node_q[d][17:15]), .value(value[d]));
+  end
+
+  // Read the level 4 feature from the lane's own copy of the stream
+  logic [14:0] level4_feat [16];
+
+  always_ff @(posedge clk) begin
+    if (stream_we) level4_feat[stream_addr] <= stream_data;
+  end
+
+  assign value[4] = level4_feat[{half[4], node_q[4][17:15]}];
+
+  // Compare each level
+  for (genvar d = 0; d < LEVELS; d++) begin : g_level
+    assign right[d] = $signed(value[d]) >= $signed(node_q[d][14:0]);
+  end
+
+  // Form the read addresses
   logic [LEVELS:0][8:0] raddr;
 
   always_comb begin
@@ -119,29 +115,32 @@ module tree_lane #(
     raddr[5] = raddr[4];
   end
 
-  // Share each block RAM between two memories
+  // Give every memory the write address in a write cycle
+  // A write cycle moves the read of every lane, not only of the written one,
+  // so that the address multiplexer is shared by all lanes.
   logic [LEVELS:0][8:0] addr;
 
   always_comb begin
     for (int m = 0; m <= LEVELS; m++)
-      addr[m] = we[m] ? {1'b0, waddr} : raddr[m];
+      addr[m] = wr_cycle ? {1'b0, waddr} : raddr[m];
   end
 
+  // Share each block RAM between two memories
   tree_ram ram_04 (
     .clk, .wdata,
-    .we_a(we[0]), .be_a(be), .addr_a(addr[0]), .rdata_a(node[0]),
-    .we_b(we[4]), .be_b(be), .addr_b(addr[4]), .rdata_b(node[4])
+    .we_a(we[0]), .be_a(2'b11), .addr_a(addr[0]), .rdata_a(node[0]),
+    .we_b(we[4]), .be_b(2'b11), .addr_b(addr[4]), .rdata_b(node[4])
   );
 
   tree_ram ram_13 (
     .clk, .wdata,
-    .we_a(we[1]), .be_a(be), .addr_a(addr[1]), .rdata_a(node[1]),
-    .we_b(we[3]), .be_b(be), .addr_b(addr[3]), .rdata_b(node[3])
+    .we_a(we[1]), .be_a(2'b11), .addr_a(addr[1]), .rdata_a(node[1]),
+    .we_b(we[3]), .be_b(2'b11), .addr_b(addr[3]), .rdata_b(node[3])
   );
 
   tree_ram ram_2l (
     .clk, .wdata,
-    .we_a(we[2]), .be_a(be), .addr_a(addr[2]), .rdata_a(node[2]),
+    .we_a(we[2]), .be_a(2'b11), .addr_a(addr[2]), .rdata_a(node[2]),
     .we_b(we[5]), .be_b(be), .addr_b(addr[5]), .rdata_b(node[5])
   );
 
@@ -150,3 +149,53 @@ module tree_lane #(
     leaf <= right[LEVELS-1] ? node_q[LEVELS][16:9] : node_q[LEVELS][7:0];
 
 endmodule
+
+// Feature multiplexer
+
+module feature_mux (
+  input  logic [7:0][14:0] feat,
+  input  logic [2:0]       index,
+  output logic [14:0]      value
+);
+
+`ifdef SYNTHESIS
+  // Place the upper two select levels on the slice multiplexers by hand,
+  // because abc9 maps an eight-way multiplexer to about six LUT4 per bit
+  // instead of four.
+  for (genvar b = 0; b < 15; b++) begin : g_bit
+    logic [3:0] pair;
+    logic [1:0] quad;
+
+    for (genvar i = 0; i < 4; i++) begin : g_pair
+      assign pair[i] = index[0] ? feat[2*i+1][b] : feat[2*i][b];
+    end
+
+    PFUMX low  (.ALUT(pair[1]), .BLUT(pair[0]), .C0(index[1]), .Z(quad[0]));
+    PFUMX high (.ALUT(pair[3]), .BLUT(pair[2]), .C0(index[1]), .Z(quad[1]));
+    L6MUX21 top (.D1(quad[1]), .D0(quad[0]), .SD(index[2]), .Z(value[b]));
+  end
+`else
+  assign value = feat[index];
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+(* blackbox *)
+module PFUMX (
+  input  ALUT,
+  input  BLUT,
+  input  C0,
+  output Z
+);
+endmodule
+
+(* blackbox *)
+module L6MUX21 (
+  input  D0,
+  input  D1,
+  input  SD,
+  output Z
+);
+endmodule
+`endif

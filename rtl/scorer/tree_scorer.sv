@@ -20,11 +20,18 @@ module tree_scorer
 
   localparam int LANES = 8;
 
-  // Register table writes
+  // Decode table writes into lane, memory and word
   logic        wr_valid;
-  logic [5:0]  wr_tree;
-  logic [5:0]  wr_node;
+  logic [2:0]  wr_lane;
+  logic [5:0]  wr_level;         // levels 0..4, leaf pairs
+  logic [7:0]  wr_addr;
+  logic [1:0]  wr_be;
   logic [17:0] wr_word;
+  logic [5:0]  wr_node;
+  logic [7:0]  wr_leaf;
+
+  assign wr_node = tree_wr.addr[5:0];
+  assign wr_leaf = tree_wr.wdata[7:0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) wr_valid <= 1'b0;
@@ -32,10 +39,35 @@ module tree_scorer
   end
 
   always_ff @(posedge clk) begin
-    wr_tree  <= tree_wr.addr[11:6];
-    wr_node  <= tree_wr.addr[5:0];
-    wr_word  <= tree_wr.addr[5] ? {10'b0, tree_wr.wdata[7:0]}
-                                : {tree_wr.wdata[18:16], tree_wr.wdata[14:0]};
+    wr_lane  <= tree_wr.addr[11:9];
+    wr_level <= '0;
+    wr_be    <= 2'b11;
+    wr_word  <= {tree_wr.wdata[18:16], tree_wr.wdata[14:0]};
+    if (wr_node[5]) begin
+      wr_level[5] <= 1'b1;
+      wr_be       <= wr_node[0] ? 2'b10 : 2'b01;
+      wr_word     <= {1'b0, wr_leaf, 1'b0, wr_leaf};
+    end else if (wr_node == 6'd0) begin
+      wr_level[0] <= 1'b1;
+    end else if (wr_node <= 6'd2) begin
+      wr_level[1] <= 1'b1;
+    end else if (wr_node <= 6'd6) begin
+      wr_level[2] <= 1'b1;
+    end else if (wr_node <= 6'd14) begin
+      wr_level[3] <= 1'b1;
+    end else if (wr_node <= 6'd30) begin
+      wr_level[4] <= 1'b1;
+    end
+  end
+
+  // Place the node at its position within the level
+  always_ff @(posedge clk) begin
+    if (wr_node[5])             wr_addr <= {1'b0, tree_wr.addr[8:6], wr_node[4:1]};
+    else if (wr_node == 6'd0)   wr_addr <= {5'b0, tree_wr.addr[8:6]};
+    else if (wr_node <= 6'd2)   wr_addr <= {4'b0, tree_wr.addr[8:6], 1'(wr_node - 6'd1)};
+    else if (wr_node <= 6'd6)   wr_addr <= {3'b0, tree_wr.addr[8:6], 2'(wr_node - 6'd3)};
+    else if (wr_node <= 6'd14)  wr_addr <= {2'b0, tree_wr.addr[8:6], 3'(wr_node - 6'd7)};
+    else                        wr_addr <= {1'b0, tree_wr.addr[8:6], 4'(wr_node - 6'd15)};
   end
 
   // Capture the track
@@ -97,13 +129,54 @@ module tree_scorer
 
   assign root_tree = in_valid ? 3'd1 : issue_tree;
 
+  // Copy the features for each level as the track reaches it
+  localparam int LOAD_LEN = 6;
+
+  logic [LOAD_LEN:1]      load;
+  logic [3:0][7:0][14:0]  feat;
+
+  always_ff @(posedge clk) begin
+    load <= {load[LOAD_LEN-1:1], in_valid};
+    if (in_valid) feat[0] <= feat_in;
+    for (int d = 1; d < 4; d++)
+      if (load[2*d]) feat[d] <= feat[d-1];
+  end
+
+  // Stream the features into the level 4 memories, one per cycle
+  // Each track takes the other half of the memories, so the last level of
+  // the previous track can still read its own features.
+  logic        track_half;
+  logic        stream_we;
+  logic [3:0]  stream_addr;
+  logic [14:0] stream_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      track_half <= 1'b0;
+      stream_we  <= 1'b0;
+    end else if (in_valid) begin
+      track_half <= !track_half;
+      stream_we  <= 1'b1;
+    end else if (stream_we) begin
+      stream_we  <= stream_addr[2:0] != 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) stream_addr <= {!track_half, 3'd0};
+    else          stream_addr <= {stream_addr[3], stream_addr[2:0] + 3'd1};
+  end
+
+  feature_mux stream_select (.feat(feat[0]), .index(stream_addr[2:0]), .value(stream_data));
+
   logic [LANES-1:0][7:0] leaf;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     tree_lane #(.LANE(l)) lane (
       .clk,
-      .wr_valid, .wr_tree, .wr_node, .wr_word,
-      .root_tree, .first_tree, .feat_load(in_valid), .feat_in,
+      .wr_valid, .wr_lane, .wr_level, .wr_addr, .wr_be, .wr_word,
+      .root_tree, .first_tree, .first_half(track_half), .feat,
+      .stream_we, .stream_addr, .stream_data,
       .leaf(leaf[l])
     );
   end
