@@ -47,11 +47,12 @@ module sram_io (
     OFS1P3DX #(.GSR("DISABLED")) a_reg (.CD(rst), .D(bus_a[i]), .SP(1'b1), .SCLK(sram_clk), .Q(pin_a[i]));
   end
 
-  // One tristate register per data bit, so each one sits in its own pin
+  // One tristate register per data bit, so each one sits in its own pin. The
+  // input register takes the same reset, because a pin's I/O logic has one.
   for (genvar i = 0; i < 36; i++) begin : data
     OFS1P3DX #(.GSR("DISABLED")) out_reg (.CD(rst), .D(bus_dq_out[i]), .SP(1'b1), .SCLK(sram_clk), .Q(dq_out[i]));
     OFS1P3BX #(.GSR("DISABLED")) hold_reg (.PD(rst), .D(!bus_dq_drive), .SP(1'b1), .SCLK(sram_clk), .Q(dq_hold[i]));
-    IFS1P3DX #(.GSR("DISABLED")) in_reg (.CD(1'b0), .D(pin_dq[i]), .SP(1'b1), .SCLK(sram_clk), .Q(bus_dq_in[i]));
+    IFS1P3DX #(.GSR("DISABLED")) in_reg (.CD(rst), .D(pin_dq[i]), .SP(1'b1), .SCLK(sram_clk), .Q(bus_dq_in[i]));
   end
 `else
   logic        cke_n, adv_ld_n, zz, ce_n, we_n, oe_n;
@@ -83,7 +84,10 @@ module sram_io (
     end
   end
 
-  always_ff @(posedge sram_clk) bus_dq_in <= pin_dq;
+  always_ff @(posedge sram_clk or posedge rst) begin
+    if (rst) bus_dq_in <= '0;
+    else     bus_dq_in <= pin_dq;
+  end
 
   assign pin_cke_n    = cke_n;
   assign pin_adv_ld_n = adv_ld_n;
