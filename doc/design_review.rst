@@ -49,9 +49,9 @@ current design and what it gave.
        it, trailer positions are reported and the phase is set by the host
        or the align command in the configure state.
      - ``proc_reset``, ``clock_stop`` and ``align_wrap`` (release cycle
-       unchanged); the playback run with every link clock stopped waits for
-       the SRAM controller
-     - passes for reset and relock; playback not built
+       unchanged); a top-level playback run with every link clock stopped
+     - passes for reset and relock; the event builder does not take
+       playback words yet, so the playback run does not exist
    * - 4
      - A release flag launched by the processing edge 2.78 ns before a
        transmit edge is captured one cycle early or late depending on the
@@ -105,18 +105,19 @@ current design and what it gave.
      - serious
      - Capture ends at a frame boundary on link loss or a host stop, with
        the end address and cause kept, and the host can abort any mode.
-     - Specified in :doc:`interface`; the capture test waits for the SRAM
-       controller
-     - not built
+     - ``tb/unit/sram`` case ``capture_input_lock_lost`` (clock stopped
+       mid-frame, end address, cause and the captured words read back)
+     - passes
    * - 10
      - Playback paced by SRAM cycles drifts 0.24 ns per event at 50 ppm and
        uses up the close margin in about 3 ms.
      - serious
      - The processing side requests each playback event from the slot timer
        into a one-event prefetch buffer.
-     - Specified in :doc:`interface`; the 100 ppm playback run waits for the
-       SRAM controller
-     - not built
+     - ``tb/unit/sram`` playback cases with the SRAM clock 100 ppm slow and
+       fast, every delivery three cycles after its request
+     - passes at the unit; the event builder does not take playback
+       words yet
    * - 11
      - With 20 survivors in sectors 0 and 1 and 5 in sectors 2 and 3, link 0
        drops 3 tracks while link 1 has 12 free places.
