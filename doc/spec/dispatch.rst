@@ -19,7 +19,8 @@ Frame stage (one per link) ``dispatch_frame.sv``   caps, stub writes, candidate 
 Seed filter (one per link) ``dispatch_filter.sv``  beam-spot check of every seed, directory writes
 Walk                       ``dispatch_walk.sv``    work assignment, engine descriptors
 Emitter                    ``dispatch_emit.sv``    parts to the engine FIFOs
-Merge                      ``dispatch_merge.sv``   result payloads, split candidates, fit issue
+Merge                      ``dispatch_merge.sv``   split candidates, fit issue
+Stub store                 ``dispatch_store.sv``   stubs for the fit issue
 Top                        ``dispatcher.sv``       close, event bookkeeping, counters
 ========================== ======================= ==================================================
 
@@ -303,66 +304,103 @@ cycles later. Because the results of one event never overlap those of the
 next (the last arrives by cycle 169, the first of the next event by cycle 181),
 the merge needs one set of working state.
 
+A result (``scan_res_t``, 66 bits) names its kept stubs by their index in the
+bank buffer. The stub on layer *l* is at ``{slot tag, stub_index[l]}`` in the
+bank of link ``sector``, which is the address at which the frame stage wrote
+it. The merge handles only these records, and the stubs themselves are read
+from the stub store at the fit issue.
+
 Each engine's results come in the order of its parts, so a part record FIFO
-per engine (32 entries of payload address, split identity and end charge)
-tells the merge which part a result belongs to. The payload of a result
-(stubs, mask, order, sector, index: 324 bits) goes into a holding register of
-its engine and from there into the payload memory, addressed by event parity
-and part number.
+per engine (32 entries of part address, split identity and end charge) tells
+the merge which part a result belongs to. The merge takes the event parity
+from the part address. Every result is also written into a ring of its engine
+at the position of its part record (32 entries of 63 bits: order, sector,
+index, class, capped, layer mask and stub indices). A survivor names its
+winning part by engine and position, and the issue reads the winner's result
+from the ring. An entry is overwritten only after 32 more results of its
+engine. An engine returns at most 22 results per event, and at most 6 of the
+next event arrive before cycle 204, so every survivor is issued or dropped
+before its winner's entry is reused.
 
 Split candidates
 ~~~~~~~~~~~~~~~~
 
 For every split candidate the merge keeps the best part so far: highest class,
-and the lowest engine among equal classes. This is the class rule of the
-specification taken in engine order, so the parts may arrive in any order.
-Parts of one candidate that arrive in the same cycle are compared with each
-other first. When the last-finishing part arrives, every part has arrived and
-the winner is known. A part of class 0, and a part that is already beaten, is
-never written to the payload memory.
+and the lowest engine among equal classes, with its ring position and its
+stub indices on layers 0 and 3. This is the class rule of the specification
+taken in engine order, so the parts may arrive in any order. Parts of one
+candidate that arrive in the same cycle are compared with each other first.
+When the last-finishing part arrives, every part has arrived and the winner is
+known.
 
-Drain
-~~~~~
+Stub store
+~~~~~~~~~~
 
-A part can be as short as 5 cycles (2 inner stub loads and 3 tests), and the
-cut part on engine 7 as short as 3, so eight engines can return more than one
-payload per cycle for a while. The payload memory is therefore split into two
-banks of nine block RAMs, one for engines 0 to 3 and one for engines 4 to 7,
-each with its own drain. Each drain takes one payload per cycle, earliest due
-first. A payload is due 5 cycles after it arrives (3 on engine 7), because the
-engine's next result can overwrite it then. Four engines return at most four
-payloads in any 5 cycles, and five once per event when the cut part of engine
-7 follows 3 cycles after the part before it, so each drain keeps up. A payload
-that is overwritten before it is drained is counted as a fault.
+The dispatcher keeps its own copy of the engines' banks (``dispatch_store.sv``).
+Every stub write of a frame stage also goes to the store, without the layer
+field, since the merge knows the layer of every read. A fit candidate needs up
+to six stub reads, and the store gives two per cycle, so it holds two copies of
+the four link banks. Each link bank is 512 words of 51 bits (4 tags of 128) in
+two block RAMs. Copy 0 is read for layers 0 to 2 and copy 1 for layers 3 to 5.
+Both copies get the same address in every link bank, and the survivor's link
+selects the output.
+
+A survivor whose last part arrives in cycle *a* can be due at the fit engines
+in cycle *a* + 3, its ready cycle. The three cycles before it are exactly the
+three read cycles, so the reads start in the cycle in which the result
+arrives:
+
+========= ====================================================================
+Cycle     Work
+========= ====================================================================
+*s* − 3   survivor taken, layers 0 and 3 read
+*s* − 2   layers 1 and 4 read, the first two words held
+*s* − 1   layers 2 and 5 read, the next two words held
+*s*       ``fit_valid`` and ``fit_cand`` from the held words and the last read
+========= ====================================================================
+
+Here *s* is the grid slot. The schedule needs a result three cycles before
+its ready cycle, so the merge stops elaboration for any other ``D_ENGINE``.
+
+The engines' banks are free from cycle 172, but the issue reads the store up
+to cycle 203. A frame of the same tag that starts in between (a wrong frame
+numbered four events ahead, for example) would replace the stubs that are
+still to be read. The store therefore takes no write to the tag of an event
+from its close until its summary in cycle 207. Correct frames never meet this
+block, because the next frame of that tag belongs to the event four slots
+later.
 
 Fit issue
 ---------
 
 When a candidate's last-finishing part arrives and its winner has a class
-above 0, it is a survivor. After one cycle in a stage register it is written
-into a FIFO of its final engine (32 entries of payload address, class, capped
-and truncated). The issue logic treats the stage as the next FIFO entry. A group FIFO per
-event parity (64 entries) records, for every cycle with survivors, which
-engines got one and their ready cycle (arrival + 3). Survivors that arrive in
-the same cycle share the ready cycle and leave in engine order, which is the
-candidate order.
+above 0, it is a survivor. In the same cycle the winner's engine and ring
+position are written into a FIFO of the final engine (32 entries of 8 bits),
+and a group FIFO per event parity (64 entries) records which engines got a
+survivor in that cycle. Survivors that arrive in the same cycle leave in
+engine order, which is the candidate order.
 
 Issues go out only on the event's grid, cycles 100, 104 and so on to 204.
-In every cycle two cycles before a grid slot, the first survivor of the oldest
-group is taken if its ready cycle is not later than the slot. Taking the head
-at every grid slot where it is ready gives exactly the first free grid slot at
-or after each survivor's ready cycle, in the order of the specification. The
-fit engine of grid slot *k* is ``(27 v + k) mod 4``, formed as ``3 v + k``
-modulo 4 from the two low bits of the event number *v* that the merge keeps at
-the close.
+Three cycles before each grid slot, the first survivor of the oldest group is
+taken. A survivor that has arrived by then is ready at the slot, and one that
+arrives later is not, so taking the head at every grid slot gives exactly the
+first free grid slot at or after each survivor's ready cycle, in the order of
+the specification. With no group waiting, a survivor that arrives in the take
+cycle itself is taken from the merge directly, and the FIFOs are popped in the
+cycle they are written. Its winner may not be in its ring yet, so the stub
+indices of the first read come from the winning result or the split table.
+The full result is read from the ring one cycle after the take for every
+survivor, and it is held with the truncated flag until the issue. The fit
+engine of grid slot *k* is ``(27 v + k) mod 4``, formed as ``3 v + k`` modulo
+4 from the two low bits of the event number *v* that the merge keeps at the
+close.
 
-In the cycle before the issue the payload memory is read. If the winner's
-payload is still in its holding register, it is taken from there instead (and
-drained in the same cycle), so a survivor issued at its ready cycle needs no
-memory write first. In the issue cycle ``fit_valid`` is high for the slot's
-fit engine with ``fit_cand``. ``fit_cand.stub[k].layer`` is *k* where the mask has layer *k*
-and 0 elsewhere. At cycle 205 the survivors left are not fitted: they are
-counted and dropped from the FIFOs.
+In the issue cycle ``fit_valid`` is high for the slot's fit engine with
+``fit_cand``. ``fit_cand.stub[k]`` is the stub read for layer *k* with its
+layer field set to *k* where the mask has layer *k*, and 0 elsewhere. The last
+take of an event is in cycle 201. In cycle 204 the survivors left are counted
+as not fitted and dropped from the FIFOs, which keeps the flush off the first
+take of the next event in its cycle 97.
 
 ``info_valid`` is high in cycle 208 of every accepted event, with the event's
 slot tag and number, the empty sectors, whether a candidate was truncated or
@@ -392,8 +430,9 @@ Bit   Event
 12    track issued to a fit engine
 13    part delivered to a scan engine
 14    candidate with fewer than five layers in an accepted event
-15    schedule fault: late part, late or overwritten payload, walk or
-      emitter still busy or not started at the next close
+15    schedule fault: late part, result without a part record, full
+      survivor FIFO, walk or emitter still busy or not started at the next
+      close
 ===== ====================================================================
 
 The expected event number of a frame end is ``slot_event`` before
@@ -407,7 +446,7 @@ Reset
 
 ``rst`` clears the frame status of every tag, the seed filter queues, the
 walk, the emitter, the merge FIFOs and the event state. ``z0_max`` keeps its
-value. Directory and payload memories keep their
+value. The directory and the stub store keep their
 contents, but nothing reads them before new frames arrive. A header in the
 first cycle after the reset opens a frame. No event is accepted before a
 close that finds complete frames received after the reset.
@@ -417,18 +456,22 @@ Resources
 
 The dispatcher is far above the planned 2,600 LUTs and 12 block RAMs and above
 the target of about 5,000 LUT sites. The figures of the last synthesis and
-placement are in ``runs/ooc-dispatch.md`` (about 29,900 LUT sites, 12,200
-flip-flops, 29 block RAMs and 52 multipliers, 39 to 41 MHz). Most of the logic is the payload
-path of the merge (a 324-bit, 8-to-1 drain, the bypass and eight holding
-registers), the split merge, the walk and the four seed filters.
+placement are in ``runs/ooc-dispatch-index.md`` (17,045 LUT4, 29,895 LUT
+sites, 8,420 flip-flops, 27 block RAMs and 52 multipliers, 38 to 41 MHz). Most
+of the logic is the walk, the emitter, the four seed filters and the split
+merge. Results that give their stubs by bank index removed the payload memory,
+its drains and the holding registers (3,734 flip-flops and 2 block RAMs net),
+but only about 900 LUT4, because the result rings, the store reads and the
+split merge remain.
 
 =================== ===============================================
 Block RAM           Use
 =================== ===============================================
 8                   candidate directory, two copies of 4 links
 3                   fit table
-18                  payload memory, two banks of 256 x 324
+16                  stub store, two copies of 4 links of 512 x 51
 =================== ===============================================
 
-The seed masks (4 links of 64 x 48 bits), the filters' stub slots and queues
-and the part and survivor FIFOs are in distributed memory.
+The seed masks (4 links of 64 x 48 bits), the filters' stub slots and queues,
+the part record FIFOs, the result rings and the survivor FIFOs are in
+distributed memory.

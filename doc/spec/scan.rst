@@ -4,11 +4,13 @@ Scan Engine
 The image has eight scan engines (``scan_engine``). Each engine takes the
 parts that the dispatcher assigns to it, reads the stubs of each part from its
 own copy of the stub memory, runs the part's passing seeds with one window
-test per cycle and returns the best track candidate of the part. The seed
-list, the test order, the window test, the keep-best rule and the class rule
-are those of the specification (seeds and tests, window test, keep-best and
-class, work assignment). This section describes how the engine works, when you
-must deliver a part and when its result appears.
+test per cycle and returns the best track candidate of the part. The result
+names each stub of the candidate by its index in the bank buffer instead of
+carrying the stub itself. The seed list, the test order, the window test, the
+keep-best rule and the class rule are those of the specification (seeds and
+tests, window test, keep-best and class, work assignment). This section
+describes how the engine works, when you must deliver a part and when its
+result appears.
 
 Ports
 -----
@@ -27,7 +29,7 @@ Port             Dir    Type         Use
 ``part_ready``   out    1            the part FIFO has space
 ``start``        in     1            pulse in processing cycle 55 of the event
 ``result_valid`` out    1            one cycle per part
-``result``       out    tcand_t      the part's best track candidate
+``result``       out    scan_res_t   the part's best track candidate
 ``result_last``  out    1            copy of ``part.last_part``
 ================ ====== ============ ==========================================
 
@@ -138,6 +140,12 @@ the result appears in *t* + 10 and ``D_ENGINE`` = 3 + 6 + 1 = 10. The next
 part has at least two load cycles, so its first seed writes the stored
 candidate at the end of *t* + 11 at the earliest.
 
+Every stub enters the pipeline with its index, which is the bank address it
+was read from without the slot tag. Stage 1 forms the differences from r, φ
+and z of the three stubs. After stage 1 a test carries only the three indices
+and the tested stub's layer and module type, which select the window and the
+kept layer. The bend of a stub is never used.
+
 The six products use one MULT18X18D each and run every cycle. All operands
 fit 18 bits signed, as the specification's table of products shows. The
 beam-spot filter is applied by the dispatcher and reaches the engine only as
@@ -164,13 +172,21 @@ The inner stub loads fill three small stores in distributed RAM. Each store
 has one bank per part parity, so the loads of a part never overwrite a stub
 that the tests of the part before it still read.
 
-============ ========= =====================================================
-Store        Entries   Address and content
-============ ========= =====================================================
-seed low     2 x 8     ``{bank, layer, index}``, layers 0 and 1
-seed high    2 x 8     ``{bank, layer = 2, index}``, layers 1 and 2
-layer 2      2 x 4     ``{bank, index}``, layer 2 stubs in link order
-============ ========= =====================================================
+============ ======= ================================= =========================
+Store        Entries Address                           Content
+============ ======= ================================= =========================
+seed low     2 x 8   ``{bank, layer, position}``       layers 0 and 1, r, φ, z
+                                                       and index (52 bits)
+seed high    2 x 8   ``{bank, layer = 2, position}``   layers 1 and 2, r, φ, z
+                                                       and index (52 bits)
+layer 2      2 x 4   ``{bank, position}``              layer 2 stubs in link
+                                                       order, layer, module
+                                                       type, r, φ, z and index
+                                                       (56 bits)
+============ ======= ================================= =========================
+
+The position is the stub's place among the part's stubs on its layer, in load
+order.
 
 Stage 1 reads both seed stores. The layer 2 store is a second copy of the
 layer 2 stubs, read in stage L for the tests of type 01 seeds, because the
@@ -256,11 +272,16 @@ Field           Value
 ``truncated``   ``part.truncated``
 ``capped``      ``part.capped``
 ``mask``        layers of the stored track candidate, 0 if ``cls`` is 0
-``stub[l]``     the candidate's stub on layer *l*, 0 where ``mask[l]`` is 0
+``stub_index``  index of the candidate's stub on layer *l* in element *l*, 0
+                where ``mask[l]`` is 0
 =============== ============================================================
 
-A part whose seeds reach no class gives a result with ``cls``, ``mask`` and
-every stub zero, so every part gives exactly one result.
+The stub on layer *l* is the word at ``{slot_tag, stub_index[l]}`` in the bank
+of ``sector``. An inner stub loaded in load cycle *k* has index
+``base_inner + k``, and outer stub *m* has index ``127 - outer_base - m``, as
+in `Stub reads`_. A part whose seeds reach no class gives a result with
+``cls``, ``mask`` and every index zero, so every part gives exactly one
+result.
 
 Reset
 -----
@@ -289,25 +310,25 @@ these cases, each of which breaks the schedule above:
 Resources
 ---------
 
-The figures are from the out-of-context run in
-``runs/ooc-scan-charged-reads.md``, which meets 120 MHz on all three seeds.
+The figures are from the out-of-context run in ``runs/ooc-scan-index.md``,
+which meets 120 MHz on all three seeds.
 
 =============================================== ============
 Resource                                        Per engine
 =============================================== ============
-LUT4 sites, total                               2,380
-LUT4 sites for logic                            1,314
-LUT4 sites for carry chains                     556
-LUT4 sites for distributed RAM and write ports  510
-Flip-flops                                      2,947
+LUT4 for logic                                  1,189
+CCU2C                                           278
+TRELLIS_DPR16X4                                 83
+TRELLIS_COMB after packing                      2,373
+Flip-flops                                      1,820
 Block RAM (DP16KD)                              8
 MULT18X18D                                      6
 =============================================== ============
 
-The 85 distributed RAM cells of 16 x 4 bits hold the seed stores (28), the
-layer 2 store (14), the part FIFO (27) and the window table (16). Most of the
-flip-flops carry the seed and tested stubs down the pipeline, so that the
-stored track candidate needs no read port of its own.
+The 83 distributed RAM cells of 16 x 4 bits hold the seed stores (26), the
+layer 2 store (14), the part FIFO (27) and the window table (16). The stored
+track candidate holds six 7-bit indices, so it needs no read port of its own,
+and the test pipeline carries no stub beyond stage 1.
 
 Verification
 ------------
@@ -315,13 +336,16 @@ Verification
 The unit testbench (``tb/unit/scan/``) drives one engine with vectors that
 ``gen_vectors.py`` writes from the bit-exact model (the event builder and bank
 layout, ``make_seeds`` with the beam-spot filter, the work assignment and
-``scan_part``). It checks every field of every result and the exact result
-cycle, that every part is accepted by its deadline and never during a reset,
-and that no control output is unknown after the reset. It also compares every
+``scan_part``). It checks every field of every result, each stub index
+included, and the exact result cycle, that every part is accepted by its
+deadline and never during a reset, and that no control output is unknown after
+the reset. It also compares every
 cycle's bank read (enable, link and address) with the charged schedule that
 the generator derives from the model's bank layout and test lists, so a read
-that is missing, misplaced by one cycle or not charged fails the case. Run it
-with::
+that is missing, misplaced by one cycle or not charged fails the case. The
+expected stub indices come from the model's bank layout, and the generator
+stops if the word that a case writes at ``{slot_tag, index}`` is not the kept
+stub. Run it with::
 
     tb/unit/scan/run.sh
     tb/unit/scan/run.sh late split

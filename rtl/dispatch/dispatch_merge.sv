@@ -6,72 +6,78 @@ module dispatch_merge
 #(
   parameter int D_ENGINE = 10
 )(
-  input  logic            clk,
-  input  logic            rst,
+  input  logic                  clk,
+  input  logic                  rst,
 
   // free-running processing cycle count
-  input  logic [7:0]      now,
+  input  logic [7:0]            now,
 
   // close of an accepted event
-  input  logic            start,
-  input  logic            parity,
-  input  logic [7:0]      base_time,       // processing cycle of the slot reference E
-  input  logic [1:0]      tag,
-  input  logic [7:0]      event_num,
+  input  logic                  start,
+  input  logic                  parity,
+  input  logic [7:0]            base_time,       // processing cycle of the slot reference E
+  input  logic [1:0]            tag,
+  input  logic [7:0]            event_num,
 
   // between the last result of one event and the first of the next
-  input  logic            clear_best,
+  input  logic                  clear_best,
 
   // truncated candidate of each event
-  input  logic [1:0]      cut_valid,
-  input  logic [1:0][5:0] cut_order,
+  input  logic [1:0]            cut_valid,
+  input  logic [1:0][5:0]       cut_order,
 
   // parts handed to the engines
-  input  logic [7:0]      prec_push,
-  input  prec_t           prec_data,
+  input  logic [7:0]            prec_push,
+  input  prec_t                 prec_data,
 
   // last-finishing engine of each split candidate, for the walking event
-  input  logic            split_we,
-  input  logic            split_par,
-  input  logic [2:0]      split_sid,
-  input  logic [2:0]      split_eng,
+  input  logic                  split_we,
+  input  logic                  split_par,
+  input  logic [2:0]            split_sid,
+  input  logic [2:0]            split_eng,
 
-  input  logic [7:0]      result_valid,
-  input  tcand_t [7:0]    result,
+  input  logic [7:0]            result_valid,
+  input  scan_res_t [7:0]       result,
 
-  output logic [3:0]      fit_valid,
-  output tcand_t          fit_cand,
+  // stub store, copy 0 read for layers 0 to 2 and copy 1 for layers 3 to 5
+  output logic [1:0][8:0]       store_raddr,
+  input  logic [1:0][3:0][50:0] store_rdata,
+
+  output logic [3:0]            fit_valid,
+  output tcand_t                fit_cand,
 
   // per event, final from cycle 205, at most 60 so it needs no saturation
-  output logic [1:0][5:0] not_fitted,
-  output logic [3:0]      survivor_add,    // survivors found this cycle
-  output logic [5:0]      not_fitted_add,
-  output logic            error_pulse
+  output logic [1:0][5:0]       not_fitted,
+  output logic [3:0]            survivor_add,    // survivors found this cycle
+  output logic [5:0]            not_fitted_add,
+  output logic                  error_pulse
 );
 
   // A result is ready at the merge this many cycles after it arrives
   localparam int READY_LAG = D_SCAN + 1 - D_ENGINE;
 
-  typedef struct packed {
-    logic [5:0]  order;
-    logic [1:0]  sector;
-    logic [3:0]  index;
-    logic [5:0]  mask;
-    logic [5:0][50:0] stub;
-  } payload_t;                      // 324 bits
+  // The three store reads of a survivor fill the cycles between its arrival and its ready cycle,
+  // which is what lets a survivor be taken in the cycle it arrives
+  if (READY_LAG != 3) begin : g_lag
+    $error("dispatch_merge: the store read schedule needs results three cycles before ready");
+  end
 
+  // Result as kept in the ring of its engine
   typedef struct packed {
-    logic [7:0] addr;               // payload of the winning part
-    logic       bank;               // engines 4 to 7
-    logic [1:0] cls;
-    logic       capped;
-    logic       truncated;
-  } surv_t;                         // 13 bits
+    logic [5:0]      order;
+    logic [1:0]      sector;
+    logic [3:0]      index;
+    logic [1:0]      cls;
+    logic            capped;
+    logic [5:0]      mask;
+    logic [5:0][6:0] stub_index;
+  } kept_t;                         // 63 bits
 
+  // A part's result by engine and position in the engine's part record FIFO
   typedef struct packed {
-    logic [7:0] mask;               // engines with a survivor, in candidate order
-    logic [7:0] ready;
-  } group_t;                        // 16 bits
+    logic [2:0] eng;
+    logic [4:0] pos;
+  } part_ref_t;
 
   // Event state per parity
   logic [1:0]      ev_active;
@@ -88,21 +94,35 @@ module dispatch_merge
   logic [6:0]           sp_valid;
   logic [6:0][1:0]      sp_cls;
   logic [6:0][2:0]      sp_eng;
-  logic [6:0][7:0]      sp_addr;
+  logic [6:0][4:0]      sp_pos;
+  logic [6:0][1:0][6:0] sp_first;    // stub indices of layers 0 and 3
 
   // ---------------------------------------------------------------------------------------------
-  // Part records, one FIFO per engine
+  // Part records and results, one FIFO of each per engine at the same positions. A result stays
+  // in its ring until 32 more results of its engine have arrived, which is after the issue
+  // window of its event, so survivors refer to their winning part by its position.
 
   logic [7:0][4:0] prec_wp, prec_rp;
   prec_t [7:0]     rec;
+  kept_t [7:0]     own, ring_data;
+  // Every ring reads the same position, so the engine field is not used here
+  /* verilator lint_off UNUSEDSIGNAL */
+  part_ref_t       ring_ref;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar e = 0; e < 8; e++) begin : g_prec
     prec_t mem [32];
+    kept_t ring [32];
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
       if (prec_push[e]) mem[prec_wp[e]] <= prec_data;
+      if (result_valid[e]) ring[prec_rp[e]] <= own[e];
+    end
 
-    assign rec[e] = mem[prec_rp[e]];
+    assign rec[e]       = mem[prec_rp[e]];
+    assign own[e]       = {result[e].order, result[e].sector, result[e].index, result[e].cls,
+                           result[e].capped, result[e].mask, result[e].stub_index};
+    assign ring_data[e] = ring[ring_ref.pos];
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -110,21 +130,23 @@ module dispatch_merge
   // class, and the lowest engine among equals. When the last-finishing part arrives, all have.
 
   logic            par;
-  logic [7:0]      arrive_final, arrive_keep, surv;
-  logic [7:0][7:0] win_addr;
-  logic [7:0][1:0] win_cls;
-  logic [7:0][2:0] win_eng;
+  logic [7:0]      arrive_final, surv;
+  part_ref_t [7:0] win_ref;
   logic [7:0]      sp_arr, gwin, beat;
   logic [7:0]      best_valid;
   logic [7:0][1:0] best_cls;
   logic [7:0][2:0] best_eng;
+  logic [7:0][7:0] same;             // both parts of one split candidate
 
   always_comb begin
     par = 1'b0;
     for (int e = 0; e < 8; e++) if (result_valid[e]) par = rec[e].addr[7];
 
-    for (int e = 0; e < 8; e++)
+    for (int e = 0; e < 8; e++) begin
       sp_arr[e] = result_valid[e] && rec[e].split && result[e].cls != CLASS_NONE;
+      for (int g = 0; g < 8; g++)
+        same[e][g] = rec[e].split && rec[g].split && rec[g].sid == rec[e].sid;
+    end
 
     for (int e = 0; e < 8; e++) begin
       gwin[e] = sp_arr[e];
@@ -142,226 +164,209 @@ module dispatch_merge
     for (int e = 0; e < 8; e++) begin
       arrive_final[e] = result_valid[e] && (!rec[e].split || sp_final[par][rec[e].sid] == 3'(e));
       if (rec[e].split) begin
-        win_cls[e]  = best_valid[e] ? best_cls[e] : CLASS_NONE;
-        win_eng[e]  = best_eng[e];
-        win_addr[e] = sp_addr[rec[e].sid];
+        surv[e]    = arrive_final[e] && (best_valid[e] || (beat & same[e]) != 8'd0);
+        win_ref[e] = {best_eng[e], sp_pos[rec[e].sid]};
         for (int g = 0; g < 8; g++)
-          if (beat[g] && rec[g].sid == rec[e].sid) begin
-            win_cls[e]  = result[g].cls;
-            win_eng[e]  = 3'(g);
-            win_addr[e] = rec[g].addr;
-          end
+          if (beat[g] && same[e][g]) win_ref[e] = {3'(g), prec_rp[g]};
       end else begin
-        win_cls[e]  = result[e].cls;
-        win_eng[e]  = 3'(e);
-        win_addr[e] = rec[e].addr;
+        surv[e]    = arrive_final[e] && result[e].cls != CLASS_NONE;
+        win_ref[e] = {3'(e), prec_rp[e]};
       end
-      surv[e]        = arrive_final[e] && win_cls[e] != CLASS_NONE;
-      arrive_keep[e] = result_valid[e] && result[e].cls != CLASS_NONE
-                       && (arrive_final[e] ? win_eng[e] == 3'(e) : beat[e]);
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // Survivors wait in a FIFO per engine. A group FIFO per parity keeps, for every cycle with
-  // survivors, which engines got one, so they leave by ready cycle and then in engine order.
+  // survivors, which engines got one, so they leave by arrival cycle and then in engine order.
+  // Both are written in the arrival cycle, and a survivor taken in that cycle is popped at once.
 
-  logic [7:0][4:0] fin_wp, fin_rp;
-  surv_t [7:0]     fin_head;
-  surv_t [7:0]     fin_data;
-
-  always_comb
-    for (int e = 0; e < 8; e++) begin
-      fin_data[e].addr      = win_addr[e];
-      fin_data[e].bank      = win_eng[e][2];
-      fin_data[e].cls       = win_cls[e];
-      fin_data[e].capped    = result[e].capped;
-      fin_data[e].truncated = cut_valid[par] && result[e].order == cut_order[par];
-    end
-
-  // Survivors are staged for one cycle before the FIFOs, and the issue logic sees the stage like
-  // a FIFO entry, so a survivor can still be taken in the cycle after it arrives.
-  logic [7:0]  stg_surv;
-  logic        stg_par;
-  surv_t [7:0] stg_fin;
-  logic [7:0]  stg_ready;
-
-  always_ff @(posedge clk) begin
-    stg_surv  <= surv;
-    stg_par   <= par;
-    stg_fin   <= fin_data;
-    stg_ready <= now + 8'(READY_LAG);
-    if (rst) stg_surv <= '0;
-  end
+  logic [7:0][4:0]  fin_wp, fin_rp;
+  part_ref_t [7:0]  fin_head;
 
   for (genvar e = 0; e < 8; e++) begin : g_fin
-    surv_t mem [32];
+    part_ref_t mem [32];
 
     always_ff @(posedge clk)
-      if (stg_surv[e]) mem[fin_wp[e]] <= stg_fin[e];
+      if (surv[e]) mem[fin_wp[e]] <= win_ref[e];
 
-    assign fin_head[e] = (fin_wp[e] == fin_rp[e]) ? stg_fin[e] : mem[fin_rp[e]];
+    assign fin_head[e] = mem[fin_rp[e]];
   end
 
   logic [1:0][5:0] grp_wp, grp_rp;
-  group_t [1:0]    grp_head;
+  logic [1:0][7:0] grp_head;
 
   for (genvar p = 0; p < 2; p++) begin : g_grp
-    group_t mem [64];
+    logic [7:0] mem [64];
 
     always_ff @(posedge clk)
-      if (|stg_surv && stg_par == p[0]) mem[grp_wp[p]] <= {stg_surv, stg_ready};
+      if (surv != 8'd0 && par == p[0]) mem[grp_wp[p]] <= surv;
 
-    assign grp_head[p] = (grp_wp[p] == grp_rp[p]) ? {stg_surv, stg_ready} : mem[grp_rp[p]];
+    assign grp_head[p] = mem[grp_rp[p]];
   end
 
-  // Issue window of the event whose issue cycle would be two cycles from now, worked out one
+  // Issue window of the event whose grid slot would be three cycles from now, worked out one
   // cycle ahead. Issues go out only on the event's grid of one slot every FIT_SPACING cycles.
   logic       ip;                    // issuing parity
   logic       in_window;
-  logic [7:0] target;                // issue cycle of a survivor taken now
-  logic [1:0] grid_fit;              // fit engine of the grid slot at target
+  logic [1:0] grid_fit;              // fit engine of the grid slot
 
   always_ff @(posedge clk) begin
     logic [7:0] rel0, rel1;
     logic [3:0] rel;
     logic       win0, win1;
-    rel0      = now + 8'd3 - ev_base[0];
-    rel1      = now + 8'd3 - ev_base[1];
+    rel0      = now + 8'd4 - ev_base[0];
+    rel1      = now + 8'd4 - ev_base[1];
     win0      = ev_active[0] && rel0 >= 8'(T_FIT_WINDOW) && rel0 <= 8'(T_FIT_LAST);
     win1      = ev_active[1] && rel1 >= 8'(T_FIT_WINDOW) && rel1 <= 8'(T_FIT_LAST);
     rel       = 4'(win0 ? rel0 - 8'(T_FIT_WINDOW) : rel1 - 8'(T_FIT_WINDOW));
     ip        <= !win0;
     in_window <= (win0 || win1) && rel[1:0] == 2'd0;
     grid_fit  <= (win0 ? ev_grid[0] : ev_grid[1]) + rel[3:2];
-    target    <= now + 8'd3;
     if (rst) in_window <= 1'b0;
   end
 
-  // Take the first survivor of the oldest group once its issue cycle has come
+  // Take the first survivor of the oldest group. Every survivor that has arrived by now is ready
+  // at the slot, so only arrival order counts. With no group waiting, a survivor of this
+  // cycle's arrivals is taken.
   logic       gmask_valid;
-  logic [7:0] gmask, gready;
-  logic [7:0] cur_mask, cur_ready;
+  logic [7:0] gmask;
+  logic [7:0] cur_mask, arrive_issue, first, take_mask;
   logic       cur_valid;
-  logic [2:0] cur_eng;
+  logic [2:0] cur_eng, arrive_eng, take_eng;
   logic       take;
+  part_ref_t  pick;
 
   always_comb begin
-    cur_valid = gmask_valid || grp_wp[ip] != grp_rp[ip] || (|stg_surv && stg_par == ip);
-    cur_mask  = gmask_valid ? gmask : grp_head[ip].mask;
-    cur_ready = gmask_valid ? gready : grp_head[ip].ready;
+    cur_valid = gmask_valid || grp_wp[ip] != grp_rp[ip];
+    cur_mask  = gmask_valid ? gmask : grp_head[ip];
     cur_eng   = '0;
     for (int e = 7; e >= 0; e--) if (cur_mask[e]) cur_eng = 3'(e);
-    take = in_window && cur_valid && 8'(target - cur_ready) < 8'd128;
+
+    arrive_issue = (par == ip) ? surv : 8'd0;
+    arrive_eng   = '0;
+    for (int e = 7; e >= 0; e--) if (arrive_issue[e]) arrive_eng = 3'(e);
+    first = arrive_issue & ~(arrive_issue - 8'd1);
+
+    take      = in_window && (cur_valid || arrive_issue != 8'd0);
+    take_mask = cur_valid ? cur_mask : arrive_issue;
+    take_eng  = cur_valid ? cur_eng : arrive_eng;
+    pick      = cur_valid ? fin_head[cur_eng] : win_ref[arrive_eng];
+  end
+
+  // Stub indices of layers 0 and 3 for the first read. A survivor taken on arrival may have a
+  // winner that is not in its ring yet, so they come by AND-OR from the winning result or the
+  // split table, which also keeps the path from the results short.
+  logic [1:0][6:0] first_index, arrive_index;
+  logic [7:0]      from_part, from_table;
+  logic [7:0][6:0] sid_hot;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) sid_hot[e] = 7'd1 << rec[e].sid;
+    for (int g = 0; g < 8; g++) begin
+      from_part[g]  = (first[g] && !rec[g].split) || (beat[g] && (first & same[g]) != 8'd0);
+      from_table[g] = first[g] && rec[g].split && (beat & same[g]) == 8'd0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      arrive_index[c] = '0;
+      for (int g = 0; g < 8; g++)
+        arrive_index[c] |= {7{from_part[g]}} & result[g].stub_index[3 * c];
+      for (int t = 0; t < 7; t++)
+        for (int e = 0; e < 8; e++)
+          arrive_index[c] |= {7{from_table[e] && sid_hot[e][t]}} & sp_first[t][c];
+      first_index[c] = cur_valid ? ring_data[fin_head[cur_eng].eng].stub_index[3 * c]
+                                 : arrive_index[c];
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Holding registers and drain into the payload memory
+  // Store reads in the take cycle and the two after it, layers 0 and 3 first. The winner's
+  // result is read from its ring in the take cycle for a waiting survivor and one cycle later
+  // for every survivor, when a winner that has just arrived is there too.
 
-  payload_t [7:0]  hold;
-  logic [7:0][7:0] hold_addr;
-  logic [7:0]      hold_pend;
-  logic [7:0][7:0] hold_due;         // last cycle before the engine's next result can arrive
-  logic [7:0]      bypass_hit;
-
-  // Issue stage: the survivor taken in the cycle before
-  logic       st_valid;
-  surv_t      st;
+  logic       read1, read2;          // second and third read of the survivor taken before
+  part_ref_t  st_ref;
   logic [1:0] st_fit, st_tag;
+  logic       st_par;
+  kept_t      st, st_data;
+  logic       st_truncated;
+
+  // Address the ring from the FIFO head, not from the take choice, so that no path runs from
+  // the arrivals through the ring
+  assign ring_ref = read1 ? st_ref : fin_head[cur_eng];
+  assign st_data  = read1 ? ring_data[st_ref.eng] : st;
 
   always_comb
-    for (int e = 0; e < 8; e++) bypass_hit[e] = st_valid && hold_pend[e] && hold_addr[e] == st.addr;
-
-  // Two drains, one per bank of four engines, because a part can be as short as 5 cycles (3 for
-  // the cut part on engine 7) and eight engines can then deliver faster than one payload per
-  // cycle. A survivor whose payload is still held is served from its holding register, which
-  // its drain takes in the same cycle. Otherwise the pending payload that is due first is taken.
-  logic [1:0]      drain;
-  logic [1:0][1:0] drain_sel;
-  logic [7:0][7:0] slack;
-
-  always_comb begin
-    for (int e = 0; e < 8; e++) slack[e] = hold_due[e] - now;
-    for (int b = 0; b < 2; b++) begin
-      drain[b]     = |hold_pend[4 * b +: 4];
-      drain_sel[b] = min4(hold_pend[4 * b +: 4], slack[4 * b +: 4]);
-      for (int e = 3; e >= 0; e--) if (bypass_hit[4 * b + e]) drain_sel[b] = 2'(e);
+    for (int c = 0; c < 2; c++) begin
+      store_raddr[c][8:7] = (read1 || read2) ? st_tag : ev_tag[ip];
+      if (read1)      store_raddr[c][6:0] = st_data.stub_index[3 * c + 1];
+      else if (read2) store_raddr[c][6:0] = st.stub_index[3 * c + 2];
+      else            store_raddr[c][6:0] = first_index[c];
     end
-  end
 
-  payload_t [1:0] drain_pay;
-  payload_t [1:0] pay_q;
-  payload_t       bypass_q;
-  logic           use_bypass;
+  // Select the survivor's link and hold the first two reads of each copy
+  logic [1:0][50:0] link_data, held1, held2;
 
-  assign drain_pay[0] = hold[{1'b0, drain_sel[0]}];
-  assign drain_pay[1] = hold[{1'b1, drain_sel[1]}];
-
-  for (genvar b = 0; b < 2; b++) begin : g_pay
-    payload_t mem [256];
-
-    always_ff @(posedge clk) begin
-      if (drain[b]) mem[hold_addr[{b[0], drain_sel[b]}]] <= drain_pay[b];
-      pay_q[b] <= mem[st.addr];
-    end
-  end
+  always_comb
+    for (int c = 0; c < 2; c++) link_data[c] = store_rdata[c][st_data.sector];
 
   always_ff @(posedge clk) begin
-    bypass_q   <= |bypass_hit[7:4] ? drain_pay[1] : drain_pay[0];
-    use_bypass <= |bypass_hit;
+    if (read1) begin
+      st           <= st_data;
+      st_truncated <= cut_valid[st_par] && st_data.order == cut_order[st_par];
+      held1        <= link_data;
+    end
+    if (read2) held2 <= link_data;
   end
 
-  // Output
-  logic [1:0] out_cls, out_tag;
-  logic       out_truncated, out_capped, out_bank;
-  payload_t   out_pay;
-
+  // Output, in the cycle of the third read's data
   always_ff @(posedge clk) begin
     fit_valid <= '0;
-    if (st_valid) fit_valid[st_fit] <= 1'b1;
-    out_cls       <= st.cls;
-    out_bank      <= st.bank;
-    out_truncated <= st.truncated;
-    out_capped    <= st.capped;
-    out_tag       <= st_tag;
+    if (read2) fit_valid[st_fit] <= 1'b1;
     if (rst) fit_valid <= '0;
   end
 
+  logic [5:0][50:0] stub_data;
+
+  assign stub_data = {link_data[1], held2[1], held1[1], link_data[0], held2[0], held1[0]};
+
   always_comb begin
-    out_pay            = use_bypass ? bypass_q : pay_q[out_bank];
-    fit_cand.slot_tag  = out_tag;
-    fit_cand.order     = out_pay.order;
-    fit_cand.sector    = out_pay.sector;
-    fit_cand.index     = out_pay.index;
-    fit_cand.cls       = out_cls;
-    fit_cand.truncated = out_truncated;
-    fit_cand.capped    = out_capped;
-    fit_cand.mask      = out_pay.mask;
+    fit_cand.slot_tag  = st_tag;
+    fit_cand.order     = st.order;
+    fit_cand.sector    = st.sector;
+    fit_cand.index     = st.index;
+    fit_cand.cls       = st.cls;
+    fit_cand.truncated = st_truncated;
+    fit_cand.capped    = st.capped;
+    fit_cand.mask      = st.mask;
     for (int k = 0; k < 6; k++)
-      fit_cand.stub[k] = {out_pay.mask[k] ? 3'(k) : 3'd0, out_pay.stub[k]};
+      fit_cand.stub[k] = st.mask[k] ? {3'(k), stub_data[k]} : '0;
   end
 
   // ---------------------------------------------------------------------------------------------
   // State updates
 
-  logic [7:0] overwrite;
-  logic [3:0] n_surv;
+  // Count the survivors one cycle after their arrival
+  logic [3:0] arrive_count, n_surv;
+  logic       n_par;
 
   always_comb begin
-    n_surv = '0;
-    for (int e = 0; e < 8; e++) begin
-      overwrite[e] = result_valid[e] && hold_pend[e]
-                     && !(drain[e / 4] && drain_sel[e / 4] == 2'(e % 4));
-      n_surv       = n_surv + 4'(stg_surv[e]);
-    end
+    arrive_count = '0;
+    for (int e = 0; e < 8; e++) arrive_count = arrive_count + 4'(surv[e]);
   end
 
-  // Window end of each parity, after the last issue cycle
+  always_ff @(posedge clk) begin
+    n_surv <= arrive_count;
+    n_par  <= par;
+    if (rst) n_surv <= '0;
+  end
+
+  // Window end of each parity. It comes between the last take of the event (cycle 201) and
+  // the first take of the next one (cycle 205), so that the FIFO flush never meets a take.
   logic [1:0] close_window;
 
   always_comb
     for (int p = 0; p < 2; p++)
-      close_window[p] = ev_active[p] && 8'(now - ev_base[p]) == 8'(T_FIT_LAST + 1);
+      close_window[p] = ev_active[p] && 8'(now - ev_base[p]) == 8'(T_FIT_LAST);
 
   always_ff @(posedge clk) begin
     error_pulse    <= 1'b0;
@@ -377,7 +382,8 @@ module dispatch_merge
         sp_valid[rec[e].sid] <= 1'b1;
         sp_cls[rec[e].sid]   <= result[e].cls;
         sp_eng[rec[e].sid]   <= 3'(e);
-        sp_addr[rec[e].sid]  <= rec[e].addr;
+        sp_pos[rec[e].sid]   <= prec_rp[e];
+        sp_first[rec[e].sid] <= {result[e].stub_index[3], result[e].stub_index[0]};
       end
 
     // Part records
@@ -386,47 +392,32 @@ module dispatch_merge
       if (result_valid[e]) prec_rp[e] <= prec_rp[e] + 5'd1;
     end
 
-    // Survivors into the FIFOs from the stage
+    // Survivors into the FIFOs
     for (int e = 0; e < 8; e++)
-      if (stg_surv[e]) begin
+      if (surv[e]) begin
         fin_wp[e] <= fin_wp[e] + 5'd1;
-        if (!ev_first[stg_par][e]) begin
-          ev_first[stg_par][e] <= 1'b1;
-          ev_start[stg_par][e] <= fin_wp[e];
+        if (!ev_first[par][e]) begin
+          ev_first[par][e] <= 1'b1;
+          ev_start[par][e] <= fin_wp[e];
         end
       end
-    if (|stg_surv) begin
-      grp_wp[stg_par]  <= grp_wp[stg_par] + 6'd1;
-      ev_surv[stg_par] <= ev_surv[stg_par] + 6'(n_surv);
-    end
+    if (surv != 8'd0) grp_wp[par] <= grp_wp[par] + 6'd1;
+    if (n_surv != 4'd0) ev_surv[n_par] <= ev_surv[n_par] + 6'(n_surv);
 
     // Survivor out
-    st_valid <= take;
+    read1 <= take;
+    read2 <= read1;
     if (take) begin
-      st     <= fin_head[cur_eng];
-      st_fit <= grid_fit;
-      st_tag <= ev_tag[ip];
-      fin_rp[cur_eng]         <= fin_rp[cur_eng] + 5'd1;
-      ev_issued[ip] <= ev_issued[ip] + 6'd1;
-      gmask         <= cur_mask & ~(8'd1 << cur_eng);
-      gready        <= cur_ready;
-      gmask_valid   <= (cur_mask & ~(8'd1 << cur_eng)) != 8'd0;
+      st_ref            <= pick;
+      st_par            <= ip;
+      st_fit            <= grid_fit;
+      st_tag            <= ev_tag[ip];
+      ev_issued[ip]     <= ev_issued[ip] + 6'd1;
+      gmask             <= take_mask & ~(8'd1 << take_eng);
+      gmask_valid       <= (take_mask & ~(8'd1 << take_eng)) != 8'd0;
+      fin_rp[take_eng]  <= fin_rp[take_eng] + 5'd1;
       if (!gmask_valid) grp_rp[ip] <= grp_rp[ip] + 6'd1;
     end
-
-    // Payloads in, the drain out
-    for (int b = 0; b < 2; b++) if (drain[b]) hold_pend[{b[0], drain_sel[b]}] <= 1'b0;
-    for (int e = 0; e < 8; e++)
-      if (result_valid[e]) begin
-        hold[e].order  <= result[e].order;
-        hold[e].sector <= result[e].sector;
-        hold[e].index  <= result[e].index;
-        hold[e].mask   <= result[e].mask;
-        for (int k = 0; k < 6; k++) hold[e].stub[k] <= result[e].stub[k][50:0];
-        hold_addr[e] <= rec[e].addr;
-        hold_pend[e] <= arrive_keep[e];
-        hold_due[e]  <= now + ((e == 7) ? 8'd3 : 8'd5);
-      end
 
     // Window end: survivors left are not fitted. Each engine FIFO skips to the first survivor of
     // the next event, or to its end, since the results of the two events never interleave.
@@ -454,10 +445,11 @@ module dispatch_merge
       not_fitted[parity] <= '0;
     end
 
-    // Faults that the schedule rules out
-    if (|overwrite) error_pulse <= 1'b1;
-    for (int b = 0; b < 2; b++)
-      if (drain[b] && 8'(hold_due[{b[0], drain_sel[b]}] - now) > 8'd200) error_pulse <= 1'b1;
+    // Faults that the schedule rules out: a result without its part record, a full FIFO
+    for (int e = 0; e < 8; e++) begin
+      if (result_valid[e] && prec_wp[e] == prec_rp[e]) error_pulse <= 1'b1;
+      if (surv[e] && fin_wp[e] + 5'd1 == fin_rp[e]) error_pulse <= 1'b1;
+    end
 
     if (rst) begin
       prec_wp     <= '0;
@@ -466,11 +458,11 @@ module dispatch_merge
       fin_rp      <= '0;
       grp_wp      <= '0;
       grp_rp      <= '0;
-      hold_pend   <= '0;
       ev_active   <= '0;
       ev_first    <= '0;
       sp_valid    <= '0;
-      st_valid    <= 1'b0;
+      read1       <= 1'b0;
+      read2       <= 1'b0;
       gmask_valid <= 1'b0;
     end
   end

@@ -33,7 +33,7 @@ module dispatcher
   output part_t [7:0]            part,
   input  logic [7:0]             part_ready,
   input  logic [7:0]             result_valid,
-  input  tcand_t [7:0]           result,
+  input  scan_res_t [7:0]        result,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]             result_last,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -369,6 +369,32 @@ module dispatcher
     for (int e = 0; e < 8; e++) part[e] = part_out;
 
   // ---------------------------------------------------------------------------------------------
+  // Stub store of the fit issue
+
+  // Block the store writes of a tag whose event has not finished its fit issue. The engines'
+  // banks are free from cycle 172, so a wrong frame of that tag is written to them, but its
+  // stubs would replace those that the issue still reads until cycle 204.
+  logic [3:0]            store_hold, store_we;
+  logic [1:0][8:0]       store_raddr;
+  logic [1:0][3:0][50:0] store_rdata;
+
+  always_comb begin
+    store_hold = '0;
+    for (int p = 0; p < 2; p++)
+      if (ev_active[p]) store_hold[ev_tag[p]] = 1'b1;
+    for (int k = 0; k < 4; k++) store_we[k] = mem_we[k] && !store_hold[mem_addr[k][8:7]];
+  end
+
+  dispatch_store #(.COPIES(2)) u_store (
+    .clk   (clk),
+    .we    (store_we),
+    .waddr (mem_addr),
+    .wdata (mem_data),
+    .raddr (store_raddr),
+    .rdata (store_rdata)
+  );
+
+  // ---------------------------------------------------------------------------------------------
   // Merge and fit issue
 
   logic [1:0][5:0] not_fitted;
@@ -396,6 +422,8 @@ module dispatcher
     .split_eng      (split_eng),
     .result_valid   (result_valid),
     .result         (result),
+    .store_raddr    (store_raddr),
+    .store_rdata    (store_rdata),
     .fit_valid      (fit_valid),
     .fit_cand       (fit_cand),
     .not_fitted     (not_fitted),
@@ -479,7 +507,7 @@ module dispatcher
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst) begin
-      if (merge_error) $error("merge: payload overwritten or survivor missed its issue cycle");
+      if (merge_error) $error("merge: result without a part record or survivor FIFO full");
       if (overrun) $error("walk or emitter still busy at the close");
     end
 `endif

@@ -10,7 +10,10 @@ module scan_datapath
   input  logic               rst,
 
   // seed stores, written by the inner stub loads
-  input  gstub_t             load_stub,
+  input  logic [13:0]        load_r,
+  input  logic signed [15:0] load_phi,
+  input  logic signed [14:0] load_z,
+  input  logic [6:0]         load_index,
   input  logic               seed_low_we,
   input  logic [3:0]         seed_low_waddr,
   input  logic               seed_high_we,
@@ -23,7 +26,12 @@ module scan_datapath
   input  logic               issue_valid,
   input  logic [3:0]         issue_seed_low,
   input  logic [3:0]         issue_seed_high,
-  input  gstub_t             issue_tested,
+  input  logic [2:0]         issue_layer,
+  input  logic               issue_mtype,
+  input  logic [13:0]        issue_r,
+  input  logic signed [15:0] issue_phi,
+  input  logic signed [14:0] issue_z,
+  input  logic [6:0]         issue_index,
   input  logic [1:0]         issue_type,
   input  logic               issue_first_test,
   input  logic               issue_last_test,
@@ -35,11 +43,16 @@ module scan_datapath
   output logic               result_valid,
   output logic [1:0]         result_cls,
   output logic [5:0]         result_mask,
-  output gstub_t [5:0]       result_stub,
+  output logic [5:0][6:0]    result_index,
   output logic [TAG_W-1:0]   result_tag
 );
 
-  localparam int STUB_W = $bits(gstub_t);
+  typedef struct packed {
+    logic [6:0]         index;
+    logic [13:0]        r;
+    logic signed [15:0] phi;
+    logic signed [14:0] z;
+  } seed_stub_t;
 
   typedef struct packed {
     logic             valid;
@@ -52,9 +65,13 @@ module scan_datapath
   } op_t;
 
   // Seed stores
-  // The low store holds layers 0 and 1 and the high store layers 1 and 2, address {bank, select, index}.
-  logic [STUB_W-1:0] seed_low_mem  [16];
-  logic [STUB_W-1:0] seed_high_mem [16];
+  // The low store holds layers 0 and 1 and the high store layers 1 and 2, each at address
+  // {bank, select, position}.
+  logic [$bits(seed_stub_t)-1:0] seed_low_mem  [16];
+  logic [$bits(seed_stub_t)-1:0] seed_high_mem [16];
+  seed_stub_t                    load_stub;
+
+  assign load_stub = {load_index, load_r, load_phi, load_z};
 
   always_ff @(posedge clk) begin
     if (seed_low_we)  seed_low_mem[seed_low_waddr]   <= load_stub;
@@ -76,14 +93,16 @@ module scan_datapath
     if (window_we) window_mem[window_waddr] <= win_wr.wdata;
 
   // Stage 1: read stubs, differences
-  gstub_t seed1_read, seed2_read, tested_read;
+  // From here on a stub is carried only as its index, and the tested stub's layer and module type.
+  seed_stub_t seed1_read, seed2_read;
 
-  assign seed1_read  = seed_low_mem[issue_seed_low];
-  assign seed2_read  = seed_high_mem[issue_seed_high];
-  assign tested_read = issue_tested;
+  assign seed1_read = seed_low_mem[issue_seed_low];
+  assign seed2_read = seed_high_mem[issue_seed_high];
 
   op_t                op1;
-  gstub_t             seed1_1, seed2_1, stub3_1;
+  logic [6:0]         seed1_1, seed2_1, stub3_1;
+  logic [2:0]         layer_1;
+  logic               mtype_1;
   logic signed [14:0] dr12_1, dr31_1;
   logic        [13:0] dr12_abs_1;
   logic signed [16:0] dp12_1, dp13_1;
@@ -98,22 +117,25 @@ module scan_datapath
   always_ff @(posedge clk) begin
     op1 <= {issue_valid, issue_type, issue_first_test, issue_last_test, issue_first_seed,
             issue_last_seed, issue_tag};
-    seed1_1    <= seed1_read;
-    seed2_1    <= seed2_read;
-    stub3_1    <= tested_read;
+    seed1_1    <= seed1_read.index;
+    seed2_1    <= seed2_read.index;
+    stub3_1    <= issue_index;
+    layer_1    <= issue_layer;
+    mtype_1    <= issue_mtype;
     dr12_1     <= dr12_next;
     dr12_abs_1 <= dr12_next[14] ? dr21_next : dr12_next[13:0];
-    dr31_1     <= $signed({1'b0, tested_read.r}) - $signed({1'b0, seed1_read.r});
+    dr31_1     <= $signed({1'b0, issue_r}) - $signed({1'b0, seed1_read.r});
     dp12_1     <= 17'(seed1_read.phi) - 17'(seed2_read.phi);
-    dp13_1     <= 17'(seed1_read.phi) - 17'(tested_read.phi);
+    dp13_1     <= 17'(seed1_read.phi) - 17'(issue_phi);
     dz12_1     <= 16'(seed1_read.z) - 16'(seed2_read.z);
-    dz13_1     <= 16'(seed1_read.z) - 16'(tested_read.z);
+    dz13_1     <= 16'(seed1_read.z) - 16'(issue_z);
     if (rst) op1.valid <= 1'b0;
   end
 
   // Stage 2: residual products, window lookup
   op_t                op2;
-  gstub_t             seed1_2, seed2_2, stub3_2;
+  logic [6:0]         seed1_2, seed2_2, stub3_2;
+  logic [2:0]         layer_2;
   logic        [13:0] dr12_abs_2;
   logic signed [31:0] phi_a_2, phi_b_2;
   logic signed [30:0] z_a_2, z_b_2;
@@ -121,14 +143,15 @@ module scan_datapath
   logic [1:0]         tested_layer_1;
   logic [4:0]         window_raddr;
 
-  assign tested_layer_1 = 2'(stub3_1.layer);
-  assign window_raddr   = {stub3_1.mtype, op1.seed_type, tested_layer_1 - 2'd2};
+  assign tested_layer_1 = 2'(layer_1);
+  assign window_raddr   = {mtype_1, op1.seed_type, tested_layer_1 - 2'd2};
 
   always_ff @(posedge clk) begin
     op2        <= op1;
     seed1_2    <= seed1_1;
     seed2_2    <= seed2_1;
     stub3_2    <= stub3_1;
+    layer_2    <= layer_1;
     dr12_abs_2 <= dr12_abs_1;
     phi_a_2    <= dp12_1 * dr31_1;
     phi_b_2    <= dp13_1 * dr12_1;
@@ -140,7 +163,8 @@ module scan_datapath
 
   // Stage 3: sums, window products
   op_t                op3;
-  gstub_t             seed1_3, seed2_3, stub3_3;
+  logic [6:0]         seed1_3, seed2_3, stub3_3;
+  logic [2:0]         layer_3;
   logic signed [32:0] s_rphi_3, s_rz_3;
   logic        [29:0] limit_rphi_3, limit_rz_3;
 
@@ -149,6 +173,7 @@ module scan_datapath
     seed1_3      <= seed1_2;
     seed2_3      <= seed2_2;
     stub3_3      <= stub3_2;
+    layer_3      <= layer_2;
     s_rphi_3     <= 33'(phi_a_2) + 33'(phi_b_2);
     s_rz_3       <= 33'(z_a_2) + 33'(z_b_2);
     limit_rphi_3 <= window_2.w_rphi * dr12_abs_2;
@@ -174,7 +199,7 @@ module scan_datapath
   assign over_rz       = {1'b0, mag_rz_ones} + {1'b0, ~{3'b0, limit_rz_3}} + 34'(sign_rz);
 
   op_t         op4;
-  gstub_t      seed1_4, seed2_4, stub3_4;
+  logic [6:0]  seed1_4, seed2_4, stub3_4;
   logic        pass_4, sign_4;
   logic [32:0] mag_ones_4, neg_mag_4;
   logic [5:2]  hit_4;
@@ -189,18 +214,18 @@ module scan_datapath
     mag_ones_4 <= mag_rphi_ones;
     neg_mag_4  <= ~mag_rphi_ones + 33'(!sign_rphi);
     for (int layer = 2; layer <= 5; layer++)
-      hit_4[layer] <= op3.valid && stub3_3.layer == 3'(layer);
+      hit_4[layer] <= op3.valid && layer_3 == 3'(layer);
     if (rst) op4.valid <= 1'b0;
   end
 
   // Stage 5: keep-best per tested layer, the only loop in the engine
   logic [5:2]        best_valid;
   logic [32:0]       best_neg [2:5];
-  gstub_t            best_stub [2:5];
+  logic [6:0]        best_index [2:5];
   /* verilator lint_off UNUSEDSIGNAL */
   op_t               op5;
   /* verilator lint_on UNUSEDSIGNAL */
-  gstub_t            seed1_5, seed2_5;
+  logic [6:0]        seed1_5, seed2_5;
 
   for (genvar layer = 2; layer <= 5; layer++) begin : g_best
     /* verilator lint_off UNUSEDSIGNAL */
@@ -218,8 +243,8 @@ module scan_datapath
       else if (update)
         best_valid[layer] <= 1'b1;
       if (update) begin
-        best_neg[layer]  <= neg_mag_4;
-        best_stub[layer] <= stub3_4;
+        best_neg[layer]   <= neg_mag_4;
+        best_index[layer] <= stub3_4;
       end
       if (rst) best_valid[layer] <= 1'b0;
     end
@@ -233,11 +258,11 @@ module scan_datapath
   end
 
   // Stage 6: seed class and the candidate kept for the part
-  logic [5:0]   seed_mask, keep;
-  logic [1:0]   seed_cls;
-  gstub_t [5:0] seed_stub;
-  logic [1:0]   inner_count, outer_count;
-  logic         take;
+  logic [5:0]      seed_mask, keep;
+  logic [1:0]      seed_cls;
+  logic [5:0][6:0] seed_index;
+  logic [1:0]      inner_count, outer_count;
+  logic            take;
 
   // Route each layer from its only possible sources, so that a dropped layer is a register clear
   always_comb begin
@@ -245,12 +270,12 @@ module scan_datapath
     seed_mask[1] = op5.seed_type != SEED_02;
     seed_mask[2] = op5.seed_type != SEED_01 || best_valid[2];
     seed_mask[5:3] = best_valid[5:3];
-    seed_stub[0] = seed1_5;
-    seed_stub[1] = op5.seed_type == SEED_12 ? seed1_5 : seed2_5;
-    seed_stub[2] = op5.seed_type == SEED_01 ? best_stub[2] : seed2_5;
-    seed_stub[3] = best_stub[3];
-    seed_stub[4] = best_stub[4];
-    seed_stub[5] = best_stub[5];
+    seed_index[0] = seed1_5;
+    seed_index[1] = op5.seed_type == SEED_12 ? seed1_5 : seed2_5;
+    seed_index[2] = op5.seed_type == SEED_01 ? best_index[2] : seed2_5;
+    seed_index[3] = best_index[3];
+    seed_index[4] = best_index[4];
+    seed_index[5] = best_index[5];
 
     inner_count = 2'(seed_mask[0]) + 2'(seed_mask[1]) + 2'(seed_mask[2]);
     outer_count = 2'(seed_mask[3]) + 2'(seed_mask[4]) + 2'(seed_mask[5]);
@@ -269,8 +294,8 @@ module scan_datapath
       result_cls  <= seed_cls;
       result_mask <= keep;
       for (int layer = 0; layer < NUM_LAYERS; layer++)
-        if (keep[layer]) result_stub[layer] <= seed_stub[layer];
-        else             result_stub[layer] <= '0;
+        if (keep[layer]) result_index[layer] <= seed_index[layer];
+        else             result_index[layer] <= '0;
     end
     result_valid <= op5.valid && op5.last_test && op5.last_seed;
     if (op5.valid && op5.last_test && op5.last_seed)

@@ -24,7 +24,7 @@ module scan_engine
 
   // one result per part, D_ENGINE cycles after the part's last test
   output logic                 result_valid,
-  output tcand_t               result,
+  output scan_res_t            result,
   output logic                 result_last
 );
 
@@ -35,6 +35,16 @@ module scan_engine
   localparam int D_ENGINE   = READ_DEPTH + PIPE_DEPTH + 1;
   localparam int FIFO_DEPTH = 16;
   localparam int TAG_W      = 17;
+
+  // Stub as the test uses it, with its index in the bank buffer
+  typedef struct packed {
+    logic [2:0]         layer;
+    logic               mtype;
+    logic [13:0]        r;
+    logic signed [15:0] phi;
+    logic signed [14:0] z;
+    logic [6:0]         index;
+  } test_stub_t;
 
   // Part FIFO
   part_t      fifo_mem [FIFO_DEPTH];
@@ -275,11 +285,18 @@ module scan_engine
     .q     (bank_q)
   );
 
-  // Select the part's link one cycle after the read
+  // Select the part's link one cycle after the read, and keep the index that was read
   logic       read_load, read_bank, read_first, read_last;
   logic [1:0] read_link;
+  logic [6:0] read_index;
   logic       stub_load, stub_bank, stub_first, stub_last;
-  gstub_t     stub;
+  test_stub_t stub;
+  // The bend is stored with the stub but never used by the engine
+  /* verilator lint_off UNUSEDSIGNAL */
+  gstub_t     read_stub;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign read_stub = bank_q[read_link];
 
   always_ff @(posedge clk) begin
     read_load  <= bank_read && seq_state == SEQ_LOAD;
@@ -287,11 +304,13 @@ module scan_engine
     read_first <= load_first;
     read_last  <= loads_left == 4'd1;
     read_link  <= bank_link;
+    read_index <= bank_index;
     stub_load  <= read_load;
     stub_bank  <= read_bank;
     stub_first <= read_first;
     stub_last  <= read_last;
-    stub       <= bank_q[read_link];
+    stub       <= {read_stub.layer, read_stub.mtype, read_stub.r, read_stub.phi, read_stub.z,
+                   read_index};
     if (rst) begin
       read_load <= 1'b0;
       stub_load <= 1'b0;
@@ -354,7 +373,7 @@ module scan_engine
   end
 
   // Layer 2 store for the tests of type 01 seeds, address {bank, index}
-  logic [$bits(gstub_t)-1:0] l2_mem [8];
+  logic [$bits(test_stub_t)-1:0] l2_mem [8];
 
   always_ff @(posedge clk)
     if (l2_we) l2_mem[l2_waddr] <= stub;
@@ -409,7 +428,7 @@ module scan_engine
   logic             d2_valid, d2_bank, d2_first_test, d2_last_test, d2_first_seed, d2_last_seed;
   logic [5:0]       d2_located;
   logic [TAG_W-1:0] d2_tag;
-  gstub_t           d2_tested;
+  test_stub_t       d2_tested;
 
   always_ff @(posedge clk) begin
     d0_valid      <= seq_state == SEQ_TEST;
@@ -444,7 +463,7 @@ module scan_engine
     d2_first_seed <= d1_first_seed;
     d2_last_seed  <= d1_last_seed;
     d2_tag        <= d1_tag;
-    d2_tested     <= d1_outer ? stub : gstub_t'(l2_mem[{d1_bank, d1_l2}]);
+    d2_tested     <= d1_outer ? stub : test_stub_t'(l2_mem[{d1_bank, d1_l2}]);
 
     if (rst) begin
       d0_valid <= 1'b0;
@@ -460,7 +479,7 @@ module scan_engine
   logic [TAG_W-1:0] result_tag;
   logic [1:0]       result_cls;
   logic [5:0]       result_mask;
-  gstub_t [5:0]     result_stub;
+  logic [5:0][6:0]  result_index;
 
   assign d2_type         = d2_located[5:4];
   assign seed_low_raddr  = {d2_bank, d2_type == SEED_12, d2_located[3:2]};
@@ -469,7 +488,10 @@ module scan_engine
   scan_datapath #(.TAG_W(TAG_W)) u_datapath (
     .clk              (clk),
     .rst              (rst),
-    .load_stub        (stub),
+    .load_r           (stub.r),
+    .load_phi         (stub.phi),
+    .load_z           (stub.z),
+    .load_index       (stub.index),
     .seed_low_we      (seed_low_we),
     .seed_low_waddr   (seed_low_waddr),
     .seed_high_we     (seed_high_we),
@@ -478,7 +500,12 @@ module scan_engine
     .issue_valid      (d2_valid),
     .issue_seed_low   (seed_low_raddr),
     .issue_seed_high  (seed_high_raddr),
-    .issue_tested     (d2_tested),
+    .issue_layer      (d2_tested.layer),
+    .issue_mtype      (d2_tested.mtype),
+    .issue_r          (d2_tested.r),
+    .issue_phi        (d2_tested.phi),
+    .issue_z          (d2_tested.z),
+    .issue_index      (d2_tested.index),
     .issue_type       (d2_type),
     .issue_first_test (d2_first_test),
     .issue_last_test  (d2_last_test),
@@ -488,7 +515,7 @@ module scan_engine
     .result_valid     (pipe_valid),
     .result_cls       (result_cls),
     .result_mask      (result_mask),
-    .result_stub      (result_stub),
+    .result_index     (result_index),
     .result_tag       (result_tag)
   );
 
@@ -500,16 +527,16 @@ module scan_engine
   end
 
   always_comb begin
-    result.slot_tag  = result_tag[16:15];
-    result.order     = result_tag[14:9];
-    result.sector    = result_tag[8:7];
-    result.index     = result_tag[6:3];
-    result.cls       = result_cls;
-    result.truncated = result_tag[2];
-    result.capped    = result_tag[1];
-    result.mask      = result_mask;
-    result.stub      = result_stub;
-    result_last      = result_tag[0];
+    result.slot_tag   = result_tag[16:15];
+    result.order      = result_tag[14:9];
+    result.sector     = result_tag[8:7];
+    result.index      = result_tag[6:3];
+    result.cls        = result_cls;
+    result.truncated  = result_tag[2];
+    result.capped     = result_tag[1];
+    result.mask       = result_mask;
+    result.stub_index = result_index;
+    result_last       = result_tag[0];
   end
 
 `ifndef SYNTHESIS

@@ -313,7 +313,7 @@ module ff_top
   logic                 scan_start;
   logic [7:0]           part_valid, part_ready, result_valid, result_last;
   part_t [7:0]          part;
-  tcand_t [7:0]         result;
+  scan_res_t [7:0]      result;
   logic [3:0]           fit_valid;
   tcand_t               fit_cand;
   logic                 info_valid;

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Stimulus and expected outputs for the dispatcher testbench.
 
-The scan engines are stand-ins: every part returns a class and a payload drawn
-here, so the merge and the issue schedule can be checked exactly without the
-scan arithmetic. Caps, candidate order, seeds with the beam-spot filter, the
+The scan engines are stand-ins: every part returns a class and a kept stub per
+layer drawn here, given by its index in the bank buffer of the model's layout,
+so the merge, the stub store and the issue schedule can be checked exactly
+without the scan arithmetic. Caps, candidate order, seeds with the beam-spot filter, the
 work assignment, ready times and the fit issue grid come from the bit-exact
 model. The frame stage mirror below adds what the model does not cover: stub
 write cycles, frame status per slot tag and the counter pulses.
@@ -361,19 +362,32 @@ def build(case, out):
                 if cand.truncated:
                     counts[C_TRUNCATED if cand.order in with_parts else C_CUT] += 1
 
-        # Stand-in results
+        # Stand-in results: one kept stub on each layer of a random subset of the candidate's
+        # layers, returned by its bank index and expected at the fit issue in full
+        banks = model_event.bank_image(cands, number & 3)
         results = {}
         for n, part in enumerate(parts):
             cand = cands[part.order]
             cls = case.classes.get(part.order)
             if cls is None:
                 cls = rng.choice([0, 0, 1, 2, 3, 3])
-            mask = rng.randrange(1, 64) if cls else 0
+            mask = 0
+            while cls and mask == 0:
+                mask = rng.randrange(1, 64) & cand.layers
+            indices = 0
             payload = 0
             for layer in reversed(range(6)):
-                word = rand_stub(rng, layer).pack() if mask >> layer & 1 else 0
+                word = 0
+                address = 0
+                if mask >> layer & 1:
+                    k = rng.choice([k for k, stub in enumerate(cand.stubs) if stub.layer == layer])
+                    address = cand.address(k)
+                    word = cand.stubs[k].pack()
+                    if banks[cand.link][(number & 3) * model_event.BANK_WORDS + address].pack() != word:
+                        sys.exit(f"{case.name}: order {cand.order} layer {layer} not at bank index {address}")
+                indices = (indices << 7) | address
                 payload = (payload << 54) | word
-            results[n] = (cls, mask, payload)
+            results[n] = (cls, mask, indices, payload)
             outer = int(all(cand.layers >> layer & 1 for layer in (3, 4, 5)))
             deadline = base_e + T_SCAN_START - 1 + part.start
             arrive = base_e + T_SCAN_START + part.end - 1 + D_ENGINE
@@ -383,7 +397,7 @@ def build(case, out):
                     f"{len(cand.stubs) - cand.n_inner} {outer} {part.first_seed} "
                     f"{part.num_seeds} {part.last_tests} {int(part.last_part)} {int(cand.capped)} "
                     f"{int(part.cut)} {int(part.event_end)} {part.start} {cls} {mask} "
-                    f"{part.seed_mask:012x} {payload:081x}")
+                    f"{part.seed_mask:012x} {indices:011x}")
             if count_event:
                 counts[C_PARTS] += 1
 
@@ -401,7 +415,7 @@ def build(case, out):
             counts[C_NOT_FITTED] += len(not_fitted)
         for order, (cycle, engine) in sorted(issued.items(), key=lambda x: x[1][0]):
             cand = cands[order]
-            cls, mask, payload = results[winner[order]]
+            cls, mask, _, payload = results[winner[order]]
             at = base_e + cycle
             fits.append(f"fit {close} {at} {engine} {number & 3} {order} {cand.link} {cand.index} {cls} "
                             f"{int(cand.truncated)} {int(cand.capped)} {mask} {payload:081x}")
@@ -659,6 +673,23 @@ def case_not_fitted(seed):
     return case
 
 
+def case_late_frame(seed):
+    """A frame with the tag of an event whose fit issue is still running, after its scan: the
+    engines' banks take it, the stub store must not."""
+    case = Case("late_frame", seed)
+    rng = case.rng
+    links = [[cand_from_counts(rng, (1, 1, 1), [3, 4]) for _ in range(15)] for _ in range(4)]
+    case.classes = {o: 3 for o in range(60)}
+    number = case.ev0 + len(case.slots)
+    case.slots.append(Event(frames_of(links)))
+    case.slots.append(None)
+    stray = [[rand_stub(rng, 3 + n % 3) for n in range(24)],
+             cand_from_counts(rng, (4, 4, 4), [3, 4, 5] * 4)]
+    frames = [Frame(stray, event=number + 4, start_pos=66)] + [None] * 3
+    case.slots.append(Event(frames))
+    return case
+
+
 def case_burst(seed):
     """Every engine ends on three 5-cycle parts, so survivors arrive from all engines in bursts."""
     case = Case("burst", seed)
@@ -740,6 +771,7 @@ CASES = {
     "filter_search": case_filter_search,
     "reset": case_reset,
     "burst": case_burst,
+    "late_frame": case_late_frame,
 }
 
 

@@ -6,6 +6,9 @@ root=$(cd "$here/../../.." && pwd)
 work=${DISPATCH_BUILD:-${FF_BUILD:-$root/build}/unit/dispatch}/plant
 mkdir -p "$work"
 
+# Cases that fail on the design as it is, from the known-issues list
+known="filter_search"
+
 # name, file, sed expression
 bugs="merge_tie|dispatch_merge.sv|s/(result\\[g\\].cls == result\\[e\\].cls \\&\\& g < e)/(result[g].cls == result[e].cls \\&\\& g > e)/
 grid_restart|dispatch_merge.sv|s/ev_grid\\[parity\\]    <= 2'\\(event_num\\) \\+ 2'\\(event_num << 1\\);/ev_grid[parity]    <= 2'd0;/
@@ -14,7 +17,9 @@ inner_cap|dispatch_frame.sv|s/cnt_b < 3'\\(MAX_INNER_STUBS\\)/cnt_b <= 3'(MAX_IN
 frame_ahead|dispatch_frame.sv|s/st_done\\[tag\\]  <= event_num == expected;/st_done[tag]  <= 1'b1;/
 filter_rows|dispatch_filter.sv|s/2'd1:    begin rows = head.b; cols = head.c; end/2'd1:    begin rows = head.a; cols = head.c; end/
 z0_address|dispatcher.sv|s/cfg_wr.addr == 16'h0040/cfg_wr.addr == 16'h0041/
-cut_partial|dispatch_walk.sv|s/b_partial = \\(eng == 4'd7/b_partial = (eng == 4'd6/"
+cut_partial|dispatch_walk.sv|s/b_partial = \\(eng == 4'd7/b_partial = (eng == 4'd6/
+store_read|dispatch_merge.sv|s/else if \\(read2\\) store_raddr\\[c\\]\\[6:0\\] = st.stub_index\\[3 \\* c \\+ 2\\];/else if (read2) store_raddr[c][6:0] = st.stub_index[3 * c + 1];/
+store_hold|dispatcher.sv|s/store_we\\[k\\] = mem_we\\[k\\] \\&\\& !store_hold\\[mem_addr\\[k\\]\\[8:7\\]\\];/store_we[k] = mem_we[k];/"
 
 rm -f "$work/verdicts"
 echo "$bugs" | while IFS='|' read -r name file expr; do
@@ -27,12 +32,14 @@ echo "$bugs" | while IFS='|' read -r name file expr; do
     continue
   fi
   echo "plant $name in $file"
-  if DISPATCH_RTL="$work/$name" DISPATCH_BUILD="$work/$name/build" sh "$here/run.sh" > "$work/$name.log" 2>&1; then
-    echo "plant $name: not caught"
-    echo missed >> "$work/verdicts"
-  else
+  DISPATCH_RTL="$work/$name" DISPATCH_BUILD="$work/$name/build" sh "$here/run.sh" > "$work/$name.log" 2>&1
+  # A case on the known-miss list fails without a plant, so only the other cases count
+  if grep -E "^FAIL " "$work/$name.log" | grep -v -E "^FAIL ($known)[: ]" | grep -q .; then
     echo "plant $name: caught, $(tail -1 "$work/$name.log")"
     echo caught >> "$work/verdicts"
+  else
+    echo "plant $name: not caught, $(tail -1 "$work/$name.log")"
+    echo missed >> "$work/verdicts"
   fi
 done
 if [ ! -s "$work/verdicts" ]; then

@@ -8,10 +8,10 @@ mkdir -p "$build"
 
 src=${DISPATCH_RTL:-$root/rtl/dispatch}
 rtl="$root/rtl/pkg/ff_pkg.sv $src/dispatch_pkg.sv $src/dispatch_ram.sv $src/dispatch_filter.sv
-     $src/dispatch_frame.sv $src/dispatch_walk.sv $src/dispatch_emit.sv $src/dispatch_merge.sv
-     $src/dispatcher.sv"
+     $src/dispatch_frame.sv $src/dispatch_walk.sv $src/dispatch_emit.sv $src/dispatch_store.sv
+     $src/dispatch_merge.sv $src/dispatcher.sv"
 all="average review alternate heavy split worst_order wrong_event ahead not_fitted reset stress burst
-     filter filter_late filter_strict filter_edge filter_search"
+     filter filter_late filter_strict filter_edge filter_search late_frame"
 cases=${DISPATCH_CASES:-$all}
 
 echo "dispatch: building the testbench in $build"

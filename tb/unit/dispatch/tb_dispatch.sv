@@ -23,7 +23,7 @@ module tb_dispatch;
   part_t [7:0]       part;
   logic [7:0]        part_ready;
   logic [7:0]        result_valid;
-  tcand_t [7:0]      result;
+  scan_res_t [7:0]   result;
   logic [7:0]        result_last;
   logic [3:0]        fit_valid;
   tcand_t            fit_cand;
@@ -43,7 +43,7 @@ module tb_dispatch;
     int          start;
     logic [1:0]  cls;
     logic [5:0]  mask;
-    logic [323:0] payload;
+    logic [41:0] stub_index;
     part_t       part;
   } xpart_t;
 
@@ -83,6 +83,7 @@ module tb_dispatch;
     string tok;
     logic [53:0] word;
     logic [323:0] wide;
+    logic [41:0] indices;
     xpart_t xp;
     xfit_t xf;
     event_info_t xi;
@@ -110,7 +111,7 @@ module tb_dispatch;
         "part": begin
           code = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %h %h",
                          a, w, b, c, d, e, f, g, h, i, x, y, j, k, l, m, n, o, p, q, r, s, t, seeds,
-                         wide);
+                         indices);
           xp = '0;
           xp.close            = w;
           xp.deadline         = b;
@@ -135,7 +136,7 @@ module tb_dispatch;
           xp.start            = r;
           xp.cls              = 2'(s);
           xp.mask             = 6'(t);
-          xp.payload          = wide;
+          xp.stub_index       = indices;
           xparts[a].push_back(xp);
         end
         "fit": begin
@@ -189,23 +190,23 @@ module tb_dispatch;
   endtask
 
   // Scan engine stand-ins: a part FIFO of 16 that empties at each part's first charged cycle,
-  // and one result per part at the cycle the vectors give
+  // and one result per part at the cycle the vectors give, with its kept stubs as bank indices
   int     fifo_count [8];
   int     pop_at [8][$];
   xpart_t pending [8][$];
   int     base_time;
 
-  function automatic tcand_t make_result(input xpart_t xp);
-    tcand_t t;
-    t.slot_tag  = xp.part.slot_tag;
-    t.order     = xp.part.order;
-    t.sector    = xp.part.link;
-    t.index     = xp.part.index;
-    t.cls       = xp.cls;
-    t.truncated = xp.part.truncated;
-    t.capped    = xp.part.capped;
-    t.mask      = xp.mask;
-    t.stub      = xp.payload;
+  function automatic scan_res_t make_result(input xpart_t xp);
+    scan_res_t t;
+    t.slot_tag   = xp.part.slot_tag;
+    t.order      = xp.part.order;
+    t.sector     = xp.part.link;
+    t.index      = xp.part.index;
+    t.cls        = xp.cls;
+    t.truncated  = xp.part.truncated;
+    t.capped     = xp.part.capped;
+    t.mask       = xp.mask;
+    t.stub_index = xp.stub_index;
     return t;
   endfunction
 

@@ -2,6 +2,7 @@
 """Write the scan engine unit test vectors from the bit-exact model."""
 
 import argparse
+import dataclasses
 import math
 import os
 import random
@@ -13,7 +14,7 @@ sys.path.insert(0, ROOT)
 from models.ff.bitexact import assign as assign_model  # noqa: E402
 from models.ff.bitexact import event as event_model  # noqa: E402
 from models.ff.bitexact import scan as scan_model  # noqa: E402
-from models.ff.formats import GStub, Part, TCandWord, Window, pack_tcand_stubs  # noqa: E402
+from models.ff.formats import GStub, Part, Record, Window  # noqa: E402
 
 SLOT = 108
 T_START = 56
@@ -39,6 +40,42 @@ def windows_table():
                 windows[(mtype, seed_type, layer)] = (int(w_rphi * scale),
                                                       int(WINDOW_RZ[seed_type][layer] * scale))
     return windows
+
+
+# Scan engine result, scan_res_t of the package
+@dataclasses.dataclass
+class ScanResWord(Record):
+    slot_tag: int
+    order: int
+    sector: int
+    index: int
+    cls: int
+    truncated: int
+    capped: int
+    mask: int
+    stub_index: int
+    layout = (("slot_tag", 2, False), ("order", 6, False), ("sector", 2, False), ("index", 4, False),
+              ("cls", 2, False), ("truncated", 1, False), ("capped", 1, False), ("mask", 6, False),
+              ("stub_index", 6 * 7, False))
+
+
+def stub_indices(cand, track, image, slot_tag):
+    """Pack the bank index of every kept stub, layer 5 on top and 0 for an absent layer.
+
+    The index comes from the model's bank layout, and the word that the case writes at
+    {slot_tag, index} must be the kept stub itself.
+    """
+    word = 0
+    for layer in range(5, -1, -1):
+        index = 0
+        if layer in track.stubs:
+            k = track.stubs[layer]
+            index = cand.address(k)
+            if image[cand.link].get(slot_tag << 7 | index) is not cand.stubs[k]:
+                raise SystemExit(f"candidate {cand.order}: bank {cand.link} index {index} does not "
+                                 f"hold its layer {layer} stub")
+        word = word << 7 | index
+    return word
 
 
 # Candidate geometry: one track through the six barrel layers plus stubs of other particles in its road
@@ -177,6 +214,7 @@ class Case:
         base = self.slot_base(slot)
         self.starts.append(base + T_START - 1)
         by_order = {cand.order: cand for cand in candidates}
+        image = event_model.bank_image(candidates, slot % 4)
         previous = base + 24
         for part in parts:
             cand = by_order[part.order]
@@ -198,14 +236,14 @@ class Case:
             if drop_after is not None and cycle >= drop_after:
                 continue
             if track is None:
-                cls, mask, stubs = 0, 0, 0
+                cls, mask, indices = 0, 0, 0
                 self.notes["none"] += 1
             else:
                 cls, mask = track.cls, track.mask
-                stubs = pack_tcand_stubs({layer: cand.stubs[k] for layer, k in track.stubs.items()})
-            word = TCandWord(slot_tag=slot % 4, order=part.order, sector=cand.link, index=cand.index,
-                             cls=cls, truncated=fields.truncated, capped=fields.capped,
-                             mask=mask, stubs=stubs).pack()
+                indices = stub_indices(cand, track, image, slot % 4)
+            word = ScanResWord(slot_tag=slot % 4, order=part.order, sector=cand.link,
+                               index=cand.index, cls=cls, truncated=fields.truncated,
+                               capped=fields.capped, mask=mask, stub_index=indices).pack()
             self.expect.append((cycle, int(part.last_part), word))
             self.notes["parts"] += 1
             self.notes["results"] += 1
@@ -220,7 +258,7 @@ class Case:
         os.makedirs(folder, exist_ok=True)
         self.check_ports()
         files = {
-            "config.txt": [record(self.end_cycle, Part.width())],
+            "config.txt": [record(self.end_cycle, Part.width(), ScanResWord.width())],
             "mem.txt": [record(cycle, bank, address, data)
                         for cycle, bank, address, data in sorted(self.mem)],
             "win.txt": [record(cycle, offset, 0, data) for cycle, offset, data in self.win],

@@ -48,7 +48,7 @@ plant tie scan_datapath.sv "s/|| diff\[33\];/|| diff[33] || diff == 34'd0;/"
 # later seed wins a tie in class
 plant class scan_datapath.sv "s/seed_cls > result_cls/seed_cls >= result_cls/"
 # window table read without the module type
-plant mtype scan_datapath.sv "s/{stub3_1.mtype, op1.seed_type/{1'b0, op1.seed_type/"
+plant mtype scan_datapath.sv "s/{mtype_1, op1.seed_type/{1'b0, op1.seed_type/"
 # first seed's test count taken before the last inner stub is counted
 plant counts scan_engine.sv "s/counts_ready <= stub_load \&\& stub_last;/counts_ready <= read_load \&\& read_last;/"
 # the first seed of type 12 gets the test count of type 01
@@ -57,6 +57,8 @@ plant tests scan_engine.sv "s/return number < 6'(ab) ?/return number <= 6'(ab) ?
 plant mask scan_engine.sv "s/else if (walk_drop_first || seed_switch)/else if (seed_switch)/"
 # every outer stub read one cycle early, in the cycle of the test before it
 plant early_read scan_engine.sv "s/bank_index  <= outer_start;/bank_index  <= outer_start - 7'd1;/"
+# a kept stub named by the index of the test after it
+plant index scan_datapath.sv "s/best_index\[layer\] <= stub3_4;/best_index[layer] <= stub3_3;/"
 
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ]

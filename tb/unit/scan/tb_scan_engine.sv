@@ -6,6 +6,7 @@ module tb_scan_engine;
   import ff_pkg::*;
 
   localparam int MAX_ITEMS = 65536;
+  localparam int DATA_W    = 128;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -19,7 +20,7 @@ module tb_scan_engine;
   logic              part_ready;
   logic              start;
   logic              result_valid;
-  tcand_t            result;
+  scan_res_t         result;
   logic              result_last;
 
   scan_engine dut (
@@ -62,7 +63,7 @@ module tb_scan_engine;
   int            reset_count;
   int            expect_cycle [MAX_ITEMS];
   logic          expect_last  [MAX_ITEMS];
-  logic [347:0]  expect_word  [MAX_ITEMS];
+  scan_res_t     expect_word  [MAX_ITEMS];
   int            expect_count;
   int            read_cycle   [MAX_ITEMS];
   int            read_link    [MAX_ITEMS];
@@ -78,23 +79,23 @@ module tb_scan_engine;
   // Every line is "cycle a b data check" and every file ends with a line of cycle -1. The check is
   // the 16-bit sum of the fields taken in 16-bit pieces, so a line that the simulator's scanf reads
   // only in part, or reads with unknown digits, fails the case instead of being taken as data.
-  int           rec_cycle [MAX_ITEMS];
-  int           rec_a     [MAX_ITEMS];
-  int           rec_b     [MAX_ITEMS];
-  logic [347:0] rec_data  [MAX_ITEMS];
+  int                rec_cycle [MAX_ITEMS];
+  int                rec_a     [MAX_ITEMS];
+  int                rec_b     [MAX_ITEMS];
+  logic [DATA_W-1:0] rec_data  [MAX_ITEMS];
 
-  function automatic logic [15:0] fold(input logic [351:0] value);
+  function automatic logic [15:0] fold(input logic [DATA_W-1:0] value);
     logic [15:0] sum;
     sum = '0;
-    for (int k = 0; k < 22; k++) sum = sum + value[16 * k +: 16];
+    for (int k = 0; k < DATA_W / 16; k++) sum = sum + value[16 * k +: 16];
     return sum;
   endfunction
 
   task automatic read_file(input string name, output int count);
-    int           fd, n, cycle_value, a, b;
-    logic [347:0] data;
-    logic [15:0]  check;
-    logic         done;
+    int                fd, n, cycle_value, a, b;
+    logic [DATA_W-1:0] data;
+    logic [15:0]       check;
+    logic              done;
 
     count = 0;
     fd = $fopen({folder, "/", name}, "r");
@@ -112,8 +113,9 @@ module tb_scan_engine;
       check = '0;
       n = $fscanf(fd, "%d %d %d %h %h\n", cycle_value, a, b, data, check);
       if (n != 5 || (^{data, check}) === 1'bx
-          || check != fold({320'd0, cycle_value}) + fold({320'd0, a}) + fold({320'd0, b})
-                      + fold({4'd0, data})) begin
+          || check != fold({{(DATA_W - 32){1'b0}}, cycle_value})
+                      + fold({{(DATA_W - 32){1'b0}}, a}) + fold({{(DATA_W - 32){1'b0}}, b})
+                      + fold(data)) begin
         $display("tb: %s line %0d does not parse", name, count + 1);
         load_errors++;
         done = 1'b1;
@@ -143,9 +145,9 @@ module tb_scan_engine;
     if (count != 1) begin
       $display("tb: config.txt must have one line");
       load_errors++;
-    end else if (rec_a[0] != $bits(part_t)) begin
-      $display("tb: the vectors use a part of %0d bits, but part_t has %0d", rec_a[0],
-               $bits(part_t));
+    end else if (rec_a[0] != $bits(part_t) || rec_b[0] != $bits(scan_res_t)) begin
+      $display("tb: the vectors use a part of %0d bits and a result of %0d bits, but part_t has %0d and scan_res_t %0d",
+               rec_a[0], rec_b[0], $bits(part_t), $bits(scan_res_t));
       load_errors++;
     end
 
@@ -184,7 +186,7 @@ module tb_scan_engine;
     for (int k = 0; k < expect_count; k++) begin
       expect_cycle[k] = rec_cycle[k];
       expect_last[k]  = rec_a[k][0];
-      expect_word[k]  = rec_data[k];
+      expect_word[k]  = rec_data[k][$bits(scan_res_t)-1:0];
     end
 
     read_file("reads.txt", read_count);
@@ -202,19 +204,27 @@ module tb_scan_engine;
     end
   endtask
 
-  // Name the first field of a result that differs
-  function automatic string first_difference(input tcand_t got, input tcand_t want);
-    if (got.slot_tag != want.slot_tag)   return "slot_tag";
-    if (got.order != want.order)         return "order";
-    if (got.sector != want.sector)       return "sector";
-    if (got.index != want.index)         return "index";
-    if (got.cls != want.cls)             return "cls";
-    if (got.truncated != want.truncated) return "truncated";
-    if (got.capped != want.capped)       return "capped";
-    if (got.mask != want.mask)           return "mask";
+  // Name every field of a result that differs
+  function automatic string differences(input scan_res_t got, input scan_res_t want);
+    string       names;
+    logic [41:0] got_index, want_index;
+    names = "";
+    if (got.slot_tag !== want.slot_tag)   names = {names, " slot_tag"};
+    if (got.order !== want.order)         names = {names, " order"};
+    if (got.sector !== want.sector)       names = {names, " sector"};
+    if (got.index !== want.index)         names = {names, " index"};
+    if (got.cls !== want.cls)             names = {names, " cls"};
+    if (got.truncated !== want.truncated) names = {names, " truncated"};
+    if (got.capped !== want.capped)       names = {names, " capped"};
+    if (got.mask !== want.mask)           names = {names, " mask"};
+    got_index  = got.stub_index;
+    want_index = want.stub_index;
     for (int layer = 0; layer < NUM_LAYERS; layer++)
-      if (got[layer * 54 +: 54] != want[layer * 54 +: 54]) return $sformatf("stub[%0d]", layer);
-    return "none";
+      if (got_index[7 * layer +: 7] !== want_index[7 * layer +: 7])
+        names = {names, $sformatf(" stub_index[%0d] (%0d, expected %0d)", layer,
+                                  got_index[7 * layer +: 7], want_index[7 * layer +: 7])};
+    if (names == "") names = " none";
+    return names;
   endfunction
 
   // Drive every input of one cycle, then check the outputs of that cycle
@@ -324,9 +334,9 @@ module tb_scan_engine;
       if (result_valid) begin
         if (expect_next < expect_count && expect_cycle[expect_next] == cycle) begin
           checked++;
-          if (result !== tcand_t'(expect_word[expect_next]) || result_last !== expect_last[expect_next]) begin
-            $display("tb: cycle %0d: result %0d differs in %s (last %0b, expected %0b)", cycle,
-                     expect_next, first_difference(result, tcand_t'(expect_word[expect_next])),
+          if (result !== expect_word[expect_next] || result_last !== expect_last[expect_next]) begin
+            $display("tb: cycle %0d: result %0d differs in%s (last %0b, expected %0b)", cycle,
+                     expect_next, differences(result, expect_word[expect_next]),
                      result_last, expect_last[expect_next]);
             $display("tb:   got      %h", result);
             $display("tb:   expected %h", expect_word[expect_next]);
