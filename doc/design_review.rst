@@ -265,7 +265,9 @@ current design and what it gave.
        and again 6 cycles later, and the merge's single holding register per
        engine loses two survivors.
      - serious
-     - Two payload banks per engine.
+     - Every result goes into a 32-entry ring of its own engine, and a
+       survivor refers to its winning part by ring position, so no result
+       waits for a shared port.
      - ``tb/unit/dispatch`` burst case
      - passes
    * - 28
