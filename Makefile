@@ -72,16 +72,21 @@ mutants:
 
 # Full-size place and route on the committed seed
 pnr: synth
-	$(CACHED) --stamp $(BUILD)/pnr-$(SEED)/stamp --inputs $(BUILD)/synth/ff_top.json $(LPF) flow/pnr.sh \
+	$(CACHED) --stamp $(BUILD)/pnr-$(SEED)/stamp --inputs $(BUILD)/synth/ff_top.json $(LPF) flow/pnr.sh flow/hold_check.py flow/crossings.py constraints/crossings.csv \
 	  --outputs $(BUILD)/pnr-$(SEED)/report.json -- sh flow/pnr.sh $(BUILD)/synth/ff_top.json $(BUILD)/pnr-$(SEED) $(SEED)
 	$(PYTHON) flow/report.py $(BUILD)/pnr-$(SEED)/report.json --out $(BUILD)/pnr-$(SEED)/summary.txt
+	grep -h "worst slack\|hold: PASS\|hold: FAIL\|crossings:" $(BUILD)/pnr-$(SEED)/hold.txt $(BUILD)/pnr-$(SEED)/crossings.txt
 
 pnr-seeds: synth
 	@for seed in $(SEEDS); do \
-	  $(CACHED) --stamp $(BUILD)/pnr-$$seed/stamp --inputs $(BUILD)/synth/ff_top.json $(LPF) flow/pnr.sh \
+	  $(CACHED) --stamp $(BUILD)/pnr-$$seed/stamp --inputs $(BUILD)/synth/ff_top.json $(LPF) flow/pnr.sh flow/hold_check.py flow/crossings.py constraints/crossings.csv \
 	    --outputs $(BUILD)/pnr-$$seed/report.json -- sh flow/pnr.sh $(BUILD)/synth/ff_top.json $(BUILD)/pnr-$$seed $$seed & \
 	done; wait
-	@for seed in $(SEEDS); do $(PYTHON) flow/report.py $(BUILD)/pnr-$$seed/report.json --paths 1 || true; done
+	@fail=0; for seed in $(SEEDS); do echo "seed $$seed:"; \
+	  $(PYTHON) flow/report.py $(BUILD)/pnr-$$seed/report.json --paths 1 || fail=1; \
+	  grep -h "worst slack\|hold: PASS\|hold: FAIL\|crossings:" $(BUILD)/pnr-$$seed/hold.txt \
+	    $(BUILD)/pnr-$$seed/crossings.txt || { echo "  no hold or crossing report"; fail=1; }; \
+	done; exit $$fail
 
 # Out-of-context timing of every processing unit
 OOC_UNITS := scan_engine fit_engine tree_scorer dispatcher stub_convert track_sorter

@@ -172,8 +172,21 @@ Crossings
 
 Every signal that leaves its clock domain is listed here. The bound is the
 largest routed delay from the launching flop to the first capturing flop that
-the crossing tolerates. nextpnr does not time these paths, and no script
-checks the bounds on the routed design yet.
+the crossing tolerates. A gray-coded pointer tolerates a skew between its
+bits of one destination period, and a bundled bus sampled at least one
+destination cycle after its toggle or request tolerates the same delay, so
+the bound of every crossing is the destination period rounded down to half
+a nanosecond: 11 ns into ``proc``, 8 ns into the 120 MHz and 125 MHz
+domains and 6.5 ns into ``sram``.
+
+nextpnr reports the longest routed path between every pair of clocks but
+does not check it. ``flow/crossings.py`` reads that report after routing and
+fails when a pair of domains exceeds its bound, when a pair has a routed
+path but is not listed in ``constraints/crossings.csv``, or when a listed
+pair has no routed path, because then the check cannot decide. The table
+holds one bound per pair of domains, the smallest of its crossings. It has
+not yet been run on the routed image, because the image does not fit the
+device.
 
 === ============ ============ ========================= =================================== =========
 #   From         To           Signals                   Synchronizer                        Bound

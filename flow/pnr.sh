@@ -23,6 +23,15 @@ if [ -s "$out/placed.svg" ]; then
   rsvg-convert -w 900 -b white "$out/placed.svg" -o "$out/placed.png" || echo "pnr: no placement picture"
 fi
 
+# Check hold and the clock-domain crossings of the routed design
+if [ -s "$out/ff_top.sdf" ] && [ -s "$out/report.json" ]; then
+  python3 flow/hold_check.py "$out/ff_top.sdf" --compare "$out/report.json" --out "$out/hold.txt" || rc=1
+  python3 flow/crossings.py "$out/report.json" --out "$out/crossings.txt" || rc=1
+else
+  echo "pnr: no routed design, hold and crossings not checked"
+  rc=1
+fi
+
 # Pack the bitstream only from a routed design
 if [ "$rc" -eq 0 ]; then
   ecppack --compress "$out/ff_top.config" "$out/ff_top.bit" || rc=$?
