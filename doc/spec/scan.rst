@@ -63,8 +63,12 @@ is not in reset, so up to 16 parts can wait ahead of the part being run.
 
 The sequencer runs the charged schedule itself. It takes the next part in the
 cycle before the part's first load cycle, from the FIFO or, when the FIFO is
-empty, straight from the port. Every cycle in which it reads the stub bank is
-a charged cycle of the part whose stub it reads.
+empty, straight from the port. Every accepted part is written into the FIFO,
+also one that is taken straight from the port. Only the fields of the first
+load (``slot_tag``, ``link``, ``base_inner``, ``n_inner``) are taken with the
+part, and the other fields are read from the FIFO in the next cycle. Every
+cycle in which the sequencer reads the stub bank is a charged cycle of the
+part whose stub it reads.
 
 Stub reads
 ~~~~~~~~~~
@@ -76,7 +80,7 @@ The engine reads its stub bank through one read port, only in these cycles:
   in the test's own charged cycle.
 
 The bank is the one of ``part.link``. A test of a layer 2 stub reads the local
-layer 2 store instead, and the bank read port is idle in its cycle. The outer
+seed store instead, and the bank read port is idle in its cycle. The outer
 stubs of a part are therefore read once per seed, and no stub is read ahead
 of its charged cycle.
 
@@ -85,10 +89,13 @@ Cycle                                 Step
 ===================================== =========================================
 55 + *start*                          part taken, first inner address registered
 *t*                                   bank read in a charged cycle *t*
-*t* + 1                               bank outputs selected into the stub register
-*t* + 2                               inner stub written to the seed stores and
-                                      counted, tested stub selected, seed located
-*t* + 3                               stage 1 of the test charged in *t*
+*t* + 1                               bank outputs combined into the stub register
+*t* + 2                               inner stub counted, seed located, stub
+                                      register copied
+*t* + 3                               inner stub written to the seed store at the
+                                      end of the cycle, stage S of the test
+                                      charged in *t*
+*t* + 4                               stage 1 of the test charged in *t*
 ===================================== =========================================
 
 Let *T1* = 56 + *start* + ``n_inner`` be the first test cycle of a part. The
@@ -96,12 +103,12 @@ seed of a test is located from the part's layer counts (see `Seed order`_),
 so the first test needs every inner stub counted. The last inner stub is read
 in *T1* - 1, reaches the stub register in *T1* + 1 and is counted at the end of
 that cycle. The counts are complete in *T1* + 2, where the first test is
-located, and its stage 1 follows in *T1* + 3. The outer stub that the same
-test reads in *T1* takes the same three cycles (block RAM, link select, tested
-stub register). The depth from a bank read to stage 1 is therefore 3, which
-is the least that gives the first test of every part complete counts. With a
-depth of 2 the first test of a part would be located before its last inner
-stub is counted.
+located. The same stub is written to the seed store at the end of *T1* + 2,
+and stage S of the first test reads its first seed stub in *T1* + 3. The
+outer stub that the first test reads in *T1* is copied in *T1* + 2 and joins
+the test in stage S. The depth from a bank read to the locate step is 2,
+which is the least that gives the first test of every part complete counts,
+and the depth to stage 1 is 4.
 
 The sequencer itself needs the first seed's test count only to find the end
 of that seed. The count is registered at the end of *T1* + 2. Every seed
@@ -116,35 +123,45 @@ Test pipeline
 ~~~~~~~~~~~~~
 
 The sequencer issues one test per cycle on the charged schedule. A test is
-carried three cycles to stage 1 and then passes six register stages.
+carried four cycles to stage 1 and then passes six register stages.
 
 ===== =========================================================================
 Stage Work
 ===== =========================================================================
 0     sequencer: bank read, seed number, test index, flags (cycle *t*)
-L     seed located from the layer counts, tested stub taken from the stub
-      register (outer) or the layer 2 store (cycle *t* + 2)
-1     read the seed stores, differences ``dr12``, ``dr31``, ``dp12``,
-      ``dp13``, ``dz12``, ``dz13`` and ``|dr12|``
-2     the four residual products, window table read
+L     seed located from the layer counts, stub register copied (cycle *t* + 2)
+S     seed store read for the first seed stub at a seed's first test, or for
+      the tested stub at a layer 2 test (cycle *t* + 3)
+1     seed store read for the second seed stub at a seed's first test,
+      differences ``dr31``, ``dp13`` and ``dz13``, and at a first test
+      ``dr12``, ``dp12`` and ``dz12``
+2     the four residual products, window table read, ``|dr12|``
 3     ``s_rphi`` and ``s_rz``, the products ``w_rphi * |dr12|`` and
       ``w_rz * |dr12|``
-4     window test, ``|s_rphi|`` prepared for the compare, layer decode
-5     keep-best compare-select per tested layer
+4     room left in both windows, ``|s_rphi|``, layer decode
+5     keep-best compare-select for the tested layer
 6     seed class, the part's stored track candidate, result
 ===== =========================================================================
 
-Stage 6 writes the stored track candidate at the end of *t* + 8 for the
-part's last test *t*. The result valid flag is delayed by one register, so
-the result appears in *t* + 10 and ``D_ENGINE`` = 3 + 6 + 1 = 10. The next
-part has at least two load cycles, so its first seed writes the stored
-candidate at the end of *t* + 11 at the earliest.
+Stage 6 writes the stored track candidate at the end of *t* + 9 for the
+part's last test *t*, and the result valid flag is registered with it, so
+the result appears in *t* + 10 and ``D_ENGINE`` = 4 + 6 = 10. The next part
+has at least two load cycles, so its first seed writes the stored candidate
+at the end of *t* + 12 at the earliest.
+
+A seed's first stub is held from its first test, and its differences
+``dr12``, ``dp12`` and ``dz12`` and the second stub's index are kept from
+that test for the rest of the seed. The seed store therefore needs one read
+port. Stage S uses it at a first test and at a layer 2 test, and stage 1 only
+at a first test. The test in stage S is then the second test of the same
+seed, which is an outer test because every part has at least two outer
+stubs, so the two stages never read in the same cycle. A seed with a single
+test is the last of its part, and the next part's loads follow it.
 
 Every stub enters the pipeline with its index, which is the bank address it
-was read from without the slot tag. Stage 1 forms the differences from r, φ
-and z of the three stubs. After stage 1 a test carries only the three indices
-and the tested stub's layer and module type, which select the window and the
-kept layer. The bend of a stub is never used.
+was read from without the slot tag. After stage 1 a test carries only the
+three indices and the tested stub's layer and module type, which select the
+window and the kept layer. The bend of a stub is never used.
 
 The six products use one MULT18X18D each and run every cycle. All operands
 fit 18 bits signed, as the specification's table of products shows. The
@@ -160,39 +177,42 @@ has 512 words of ``gstub_t`` (54 bits) at address ``{slot_tag, index}``, so
 the slot tag selects one of four 128-word buffers. A bank is two block RAMs
 of 512 x 36 bits, and the engine uses 8 block RAMs in all.
 
-All four banks read the same address with the same read enable, and the stub
-register takes the output of the part's bank. The read has no bypass for a
-write to the same address, because the dispatcher never writes the buffer
-that the engine is reading.
+All four banks read the same address with the same read enable. The output
+registers of the three other banks are cleared in the same cycle, so the stub
+register takes the OR of the four outputs. The read has no bypass and no
+collision logic for a write to the same address, because the dispatcher never
+writes the buffer that the engine is reading. The bank memories carry the
+``no_rw_check`` attribute, so synthesis adds no such logic either.
 
 Local stores
 ~~~~~~~~~~~~
 
-The inner stub loads fill three small stores in distributed RAM. Each store
-has one bank per part parity, so the loads of a part never overwrite a stub
-that the tests of the part before it still read.
+The inner stub loads fill the seed store in distributed RAM. A part's loads
+write it only after the last read of the part before. That part's last test
+*t* reads the store in *t* + 4 at the latest, and the first load of the next
+part, read from the bank in *t* + 1, is written at the end of *t* + 4. The
+store therefore needs no bank per part.
 
-============ ======= ================================= =========================
-Store        Entries Address                           Content
-============ ======= ================================= =========================
-seed low     2 x 8   ``{bank, layer, position}``       layers 0 and 1, r, φ, z
-                                                       and index (52 bits)
-seed high    2 x 8   ``{bank, layer = 2, position}``   layers 1 and 2, r, φ, z
-                                                       and index (52 bits)
-layer 2      2 x 4   ``{bank, position}``              layer 2 stubs in link
-                                                       order, layer, module
-                                                       type, r, φ, z and index
-                                                       (56 bits)
-============ ======= ================================= =========================
+============== ======= ============================ =============================
+Store          Entries Address                      Content
+============== ======= ============================ =============================
+seed store     12      ``{layer, position}``        module type, index, r, φ, z
+                                                    (53 bits)
+best magnitude 4       ``layer[1:0]``               ``|s_rphi|`` of the kept stub
+                                                    (30 bits)
+part FIFO      16      write and read pointers      load fields (15 bits) and the
+                                                    other fields (86 bits)
+============== ======= ============================ =============================
 
 The position is the stub's place among the part's stubs on its layer, in load
-order.
+order. The FIFO keeps the fields that the engine uses. It stores the last seed
+of the range and whether the range has one seed instead of ``first_seed`` and
+``num_seeds``, because the first seed is the lowest mask bit, and it drops
+``outer_seeds``.
 
-Stage 1 reads both seed stores. The layer 2 store is a second copy of the
-layer 2 stubs, read in stage L for the tests of type 01 seeds, because the
-seed high store has only one read port. A seed of type 01 is tested against
-the outer stubs and then the layer 2 stubs, and a seed of type 12 or 02
-against the outer stubs only, which is the specification's test order.
+A seed of type 01 is tested against the outer stubs and then the layer 2
+stubs, and a seed of type 12 or 02 against the outer stubs only, which is the
+specification's test order.
 
 Window table
 ~~~~~~~~~~~~
@@ -221,8 +241,9 @@ otherwise            02        ``(s - ab - bc) / c``, ``(s - ab - bc) % c``
 
 The sequencer handles seed numbers only, and every test is located in stage
 L. The range of a part starts on its lowest ``seed_mask`` bit, so clearing the
-lowest bit steps to the next passing seed. The mask is taken with the part,
-its lowest bit is cleared in the next cycle, and the number of the following
+lowest bit steps to the next passing seed. The mask is read from the FIFO in
+the cycle after the part is taken. In the last load cycle its lowest bit
+becomes the first seed and is cleared, and the number of the following
 passing seed and whether it is the last of the range are registered from the
 remaining mask. A seed switch clears the next bit. Both values settle within
 two cycles, and a seed before the last has at least three tests, so the next
@@ -240,23 +261,32 @@ depends only on ``last_tests``.
 Keep-best and class
 -------------------
 
-The window test is exact in the widths of the specification. To keep the
-compares short, ``|s|`` is formed as the ones' complement ``u = s ^ sign``
-plus the sign bit, which enters the compare as its carry-in:
+The window test is exact in the widths of the specification. No window
+limit reaches 2^30, so a sum that does not fit 31 bits signed fails both
+windows. For a sum that fits, stage 4 forms the room ``limit - |s|`` on one
+carry chain, which subtracts ``s`` when it is positive and adds it when it is
+negative:
 
-* the r-phi window passes when ``u + sign <= w_rphi * |dr12|``,
+* the r-phi window passes when ``w_rphi * |dr12| - |s_rphi| >= 0``,
 * the r-z window passes when the same holds for ``s_rz`` and ``w_rz``,
-* a tested layer keeps ``-|s_rphi|`` of its best stub, and a passing stub
-  replaces it when ``u + sign - best < 0``, which makes the earlier stub win
-  a tie.
+* a tested layer keeps ``|s_rphi|`` of its best stub in 30 bits, and a
+  passing stub replaces it when ``|s_rphi| - best < 0``, which makes the
+  earlier stub win a tie.
 
-The first test of a seed clears every tested layer. The compare-select at
-stage 5 is the only loop in the engine.
+The first test of a seed clears every tested layer. Each test updates only
+its own layer, so one compare serves all four, and the best magnitudes sit in
+a small RAM that stage 5 reads at the tested layer. A write is seen by a test
+of the same layer in the next cycle. The compare-select at stage 5 is the
+only loop in the engine.
 
 At the seed's last test, stage 6 builds the seed's layer mask from the two
 seed layers and the tested layers with a kept stub and derives the class. The
 first seed of a part always writes the stored track candidate, and a later
 seed replaces it only with a strictly higher class.
+
+The add-or-subtract chains (``scan_add_sub``) are built from CCU2C cells
+with the sign on the C input of every cell, so no LUT inverts the operand. In
+simulation the module is its behavioural form.
 
 Result
 ------
@@ -299,36 +329,38 @@ Simulation checks
 In simulation (``SYNTHESIS`` not defined) the engine stops with an error in
 these cases, each of which breaks the schedule above:
 
-* a part with fewer than 2 inner or 2 outer stubs, no seed, no test on its
-  last seed, a range whose first or last seed has no mask bit, or a mask bit
-  below the range,
+* an accepted part with fewer than 2 inner or 2 outer stubs, no seed, no
+  test on its last seed, a range whose first or last seed has no mask bit, or
+  a mask bit below the range,
 * no part accepted by the cycle before the charged cycles of the next part
   that the engine needs (``event_end`` clear on the part before it),
 * a seed before the last of a part with fewer than three tests,
-* ``start`` while the previous event is still issuing.
+* ``start`` while the previous event is still issuing,
+* stage S and stage 1 reading the seed store in one cycle.
 
 Resources
 ---------
 
-The figures are from the out-of-context run in ``runs/ooc-scan-index.md``,
+The figures are from the out-of-context run in ``runs/ooc-scan-area.md``,
 which meets 120 MHz on all three seeds.
 
 =============================================== ============
 Resource                                        Per engine
 =============================================== ============
-LUT4 for logic                                  1,189
-CCU2C                                           278
-TRELLIS_DPR16X4                                 83
-TRELLIS_COMB after packing                      2,373
-Flip-flops                                      1,820
+LUT4 for logic                                  631
+CCU2C                                           216
+TRELLIS_DPR16X4                                 64
+TRELLIS_COMB after packing                      1,557
+Flip-flops                                      1,302
 Block RAM (DP16KD)                              8
 MULT18X18D                                      6
 =============================================== ============
 
-The 83 distributed RAM cells of 16 x 4 bits hold the seed stores (26), the
-layer 2 store (14), the part FIFO (27) and the window table (16). The stored
-track candidate holds six 7-bit indices, so it needs no read port of its own,
-and the test pipeline carries no stub beyond stage 1.
+The 64 distributed RAM cells of 16 x 4 bits hold the part FIFO (4 for the
+load fields and 22 for the others), the seed store (14), the window table
+(16) and the best magnitudes (8). The stored track candidate holds six 7-bit
+indices, so it needs no read port of its own, and the test pipeline carries
+no stub beyond stage 1.
 
 Verification
 ------------
@@ -345,7 +377,9 @@ the generator derives from the model's bank layout and test lists, so a read
 that is missing, misplaced by one cycle or not charged fails the case. The
 expected stub indices come from the model's bank layout, and the generator
 stops if the word that a case writes at ``{slot_tag, index}`` is not the kept
-stub. Run it with::
+stub. The testbench runs the behavioural form of ``scan_add_sub``. The carry
+cells of its synthesized form were checked against the yosys CCU2C model, as
+``runs/ooc-scan-area.md`` describes. Run the testbench with::
 
     tb/unit/scan/run.sh
     tb/unit/scan/run.sh late split

@@ -54,6 +54,9 @@ module convert_add_sub #(
 endmodule
 
 `ifdef SYNTHESIS
+// The scan datapath declares the same carry cell, and the image reads both files
+`pragma diagnostic push
+`pragma diagnostic ignore="-Wduplicate-definition"
 (* blackbox *)
 module CCU2C #(
   parameter [15:0] INIT0     = 16'h0000,
@@ -68,4 +71,5 @@ module CCU2C #(
   output COUT
 );
 endmodule
+`pragma diagnostic pop
 `endif

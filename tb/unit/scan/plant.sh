@@ -44,7 +44,7 @@ plant() {
 
 echo "scan plant: faults applied to copies under $build"
 # later stub wins a tie in |s_rphi|
-plant tie scan_datapath.sv "s/|| diff\[33\];/|| diff[33] || diff == 34'd0;/"
+plant tie scan_datapath.sv "s/|| diff\[30\];/|| diff[30] || diff == 31'd0;/"
 # later seed wins a tie in class
 plant class scan_datapath.sv "s/seed_cls > result_cls/seed_cls >= result_cls/"
 # window table read without the module type
