@@ -75,53 +75,95 @@ is counted, but nothing of it is stored.
 Seed filter
 -----------
 
-Each link has a filter that checks the seeds of its candidates in link order.
-While a candidate arrives, its kept inner stubs (``r`` and ``z``) are written
-into one of four slots of a small distributed memory, by layer and index. When
-the candidate ends, its counts join a 16-entry queue. If the filter is on
-(``z0_max`` not ``16'hFFFF``) and the candidate has five layers, it keeps its
-slot until its rows are issued, and the next candidate takes the next slot.
+Each link has a filter that checks every seed of a candidate as soon as both of its
+stubs are kept. When an inner stub is kept, it is checked against the kept inner
+stubs of the same candidate on the other two inner layers that arrived before it,
+which are at most eight under the caps. The later stub of each pair is therefore
+the one that starts its check, and every pair is checked exactly once.
 
-The filter runs one row per cycle: one stub of the lower seed layer against the
-first four stubs of the upper layer, in four check units. The rows are the
-stubs of layer 0 for type 01, of layer 1 for type 12 and of layer 0 for type 02,
-which is the order of the full seed list. A check unit computes exactly the
-specification's test in the form ``|z1 r2 - r1 z2| <= z0_max |r2 - r1|``, which
-is the same integer as ``z1 dr - r1 dz``. A candidate
-without seeds to check takes one empty row, so every candidate leaves the
-queue in order.
+A kept inner stub is written into a store of distributed memory together with its
+limit ``z0_max r``, which one multiplier forms as the stub arrives. The partners
+of a stub on one layer are taken in groups of two (stubs 0 and 1, stubs 2 and 3),
+so a stub brings at most four groups, the ones of the lower other layer first. The
+filter has three lanes of two check units. Every cycle the lanes take up to three
+groups, first from the queue, oldest first, and then from the stub that arrives in
+that cycle. The groups that find no lane wait in the queue, and their stub waits in
+one of two slots.
 
-=========== ================================================================
-Stage       Work
-=========== ================================================================
-issue       row and phase of the queue head read from the slot memory
-1           ``z1 r2``, ``r1 z2``, ``z0_max r2`` and ``z0_max r1``
-2           ``num = z1 r2 - r1 z2`` and ``d = z0_max (r2 - r1)``
-3           pass bit of each column from the signs of ``d - num`` and
-            ``d + num``, so no absolute value is formed
-4           pass bits placed into the seed mask at the running seed number,
-            ``p1`` and ``p2`` counted
-output      directory entry and mask written, charge from ``p1`` and ``p2``
-=========== ================================================================
+A check unit computes exactly the specification's test in the form
+``|z1 r2 - r1 z2| <= z0_max |r2 - r1|``, which is the same integer as
+``|z1 dr - r1 dz| <= z0_max |dr|``. It uses two multipliers for ``z1 r2`` and
+``r1 z2`` and takes ``z0_max (r2 - r1)`` as the difference of the two stored
+limits. That difference is formed one lower when ``r2 < r1``, so that the pass
+bit depends only on the sign bits of ``bound - num`` and ``bound + num``. Both
+must be clear when ``r2 >= r1``, and both must be set when ``r2 < r1``. The pass bits are
+kept by stub pair, in 48 bits (type 01 at ``4i + j``, type 12 at ``16 + 4j + k``,
+type 02 at ``32 + 4i + k``).
 
-A candidate that finds the queue empty issues its first row in the cycle it
-ends, and a candidate with *R* rows is written ``R + 3`` cycles after that.
-The four column units share the product ``z0_max r1``, so a filter uses 13
-MULT18X18D and the four filters 52. With the filter off every candidate takes
-one empty row, its passing counts are the seed counts ``ab`` and ``(a + b) c``
-and its mask has the lowest ``p1 + p2`` bits set.
+The directory entry and the seed mask are written exactly four cycles after the
+candidate ends, whatever its seed count. Times in the table count from the cycle
+*E* of the item that ends the candidate.
 
-A candidate of ``a`` rows of type 01 and, with outer seeds, ``b + a`` more rows
-has fewer rows than items on the link (its header and stubs), so the filter
-keeps up with the link on average. A slot is freed when the candidate's last
-row is issued and a queue entry when the candidate is written. The RTL asserts
-in simulation that no fourth candidate with seeds waits for a slot and that the
-queue never fills.
+=========== ================== ===================================================================
+Step        Cycle              Work
+=========== ================== ===================================================================
+check 1     arrival or later   partners read from the store, ``z1 r2``, ``r1 z2``, limit difference
+check 2     next cycle         pass bit set at the place of the stub pair
+read-out    *E* + 3            pairs put in seed order, ``p1`` and ``p2`` counted
+write       *E* + 4            directory entry with its charge, seed mask
+=========== ================== ===================================================================
+
+The read-out packs each row of pairs to the final counts and shifts the rows into
+the full seed list, so type 01 seed (*i*, *j*) lands at ``i b + j``, type 12 seed
+(*j*, *k*) at ``ab + j c + k`` and type 02 seed (*i*, *k*) at ``ab + bc + i c + k``.
+A candidate with fewer than five layers gets zero counts and an empty mask, and
+types 12 and 02 count only when all three outer layers are present. With the filter
+off (``z0_max`` = ``16'hFFFF``) every pair passes, so ``p1`` is ``ab``, ``p2`` is
+``(a + b) c`` and the mask has the lowest ``p1 + p2`` bits set, as the
+specification requires. The pass bits of a candidate are complete at the end of
+cycle *E* + 2 and are read and cleared in cycle *E* + 3. The next candidate cannot
+set a bit before the end of that cycle, because its second inner stub arrives in
+cycle *E* + 2 at the earliest, so one set of 48 bits serves every candidate.
+
+Bound
+~~~~~
+
+The filter has 6 check units in three lanes, a queue of 6 groups and 2 slots for
+waiting stubs. The derivation below shows that these suffice for any item stream
+with one item per cycle, and that the last pair of a candidate is checked by cycle
+*E* + 1.
+
+A stub brings four groups only if both other inner layers already hold three or
+more stubs, which needs six earlier inner stubs. At most six stubs of a candidate
+can therefore bring four groups, and every other stub brings three or fewer. Each
+cycle the lanes check three groups if that many are waiting or arriving. The
+groups left after a cycle are thus at most the number of four-group stubs that
+arrived since the queue was last empty, which is at most six. The queue never
+holds more than 6 groups.
+
+The last inner stub of a candidate arrives by cycle *E* - 1, so at most 6 groups
+are left after it, and the lanes check them in the next two cycles, by *E* + 1.
+The first inner stub of the next candidate brings no group and its second one
+arrives in cycle *E* + 2 at the earliest, so the work of two candidates never
+mixes in the queue.
+
+Three stubs never wait at the same time. If a third stub waited after cycle *t*,
+the oldest one would still have a group left after *t*, and the lanes would have
+spent every position on it or on older stubs since the second one arrived, in at
+least two cycles. The older stubs would then have held at least seven groups
+before the second one arrived, against the bound of six.
+
+The RTL asserts in simulation that the queue never overflows, that a waiting stub
+never takes a slot still in use and that no pair of a candidate is checked after
+its read-out. Each filter uses 13 MULT18X18D (two per check unit and one for the
+limits), so the four filters use 52.
 
 ``z0_max`` arrives on the ``cfg_wr`` port, which the top level connects to
 the registered window table bus of the scan engines. The dispatcher takes the
 write at offset ``0x40`` (bus word ``0x02040``), which the engines ignore. The
 value keeps through ``rst`` and comes up as ``16'hFFFF`` at configuration.
+Each stub's limit is formed with the value in force when the stub arrives, so a
+write takes effect for the stubs that arrive after it.
 
 Close
 -----
@@ -135,13 +177,14 @@ costs nothing. An event is accepted when ``slot_run`` is high at the close,
 even with every sector empty. ``scan_start`` is high in cycle 55 of every
 accepted event.
 
-The walk and the emitter start when the seed filters of all links have written
-every candidate of the closing tag, in the cycle after the last directory
-write. The directory passes a write to a read of the same address in the same
-cycle, so the walk's first read already sees it. With the filter off this is
-cycle 27 for a frame that ends in cycle 22. With the filter on it is ``R + 4`` cycles after the end of the latest candidate with *R* rows
-to check, cycle 38 when every link ends on a candidate of four stubs per inner
-layer in cycle 22 (case ``filter_late``).
+The walk and the emitter start in the cycle after the seed filters of all links
+have written every candidate of the closing tag, and in cycle 27 at the latest.
+The directory passes a write to a read of the same address in the same cycle, so
+the walk's first read already sees the last write. A frame that ends in cycle 22
+is written by cycle 26, so the walk starts in cycle 27 with the filter on or off
+(case ``filter_burst``), and earlier when every frame ends earlier. A candidate
+that is still in a filter in cycle 27 belongs to a frame that missed the close,
+and the walk does not wait for it.
 
 Work assignment
 ---------------
@@ -237,19 +280,6 @@ A part must be accepted by cycle 55 plus its engine's charge before it. A part
 known at the end of walk step *T* is picked at *T* + 1 and is offered in
 cycle *T* + 4, so the first part of an engine must be known by cycle 51.
 
-The bound below was derived for a walk that starts at the close and steps from
-cycle 25, which leaves 27 steps. The walk now waits for the seed filter (see
-`Close`_), which costs 3 cycles with the filter off and up to 14 with the
-filter on, so the bound no longer holds in the worst case. An event of 60
-small candidates whose latest frame ends in cycle 22 with one link ending on
-a candidate of twelve inner stubs would need about 26 steps from cycle 38.
-Meeting the schedule for every event needs a filter that checks the seeds as
-the stubs arrive and a walk that takes fewer steps, and neither is built. Case
-``worst_order`` keeps 3 cycles of slack with the filter off and ``filter_late``
-none with the filter on, and case ``filter_search``, an event that a search
-found, offers the first part of engine 3 one cycle late. The late part is
-counted as a schedule fault.
-
 The steps up to the point where the first part of engine 7 is known are
 bounded by counting them by kind:
 
@@ -272,21 +302,30 @@ closed can also make the first part of the next engine known, so at most two
 first parts become known in one step. The emitter serves first parts before
 any other and offers the second of them one cycle later.
 
-Counted from cycle 25, the 26 steps end by cycle 50, and the first part of engine 7 is offered by
-cycle 54, one cycle before it is needed. When the step that closes engine 6
-also makes the first part of engine 7 known, the last row of the table is not
-needed, the two first parts are known by cycle 49 and are offered by cycles 53
-and 54.
+The walk starts in cycle 27 at the latest, with the filter on or off (see
+`Close`_), and takes its first step in cycle 28. Counted from there, the 26
+steps end by cycle 53, and the first part of engine 7 would be offered in cycle
+57, two cycles after it is needed. When the step that closes engine 6 also makes
+the first part of engine 7 known, the last row of the table is not needed, and
+the two first parts are offered by cycles 56 and 57. The bound therefore holds
+only for a walk that starts by cycle 25 or that needs at most 24 steps, and
+neither is built. The seed filter no longer adds to the start, because it writes
+every candidate four cycles after its end.
+
+Case ``worst_order`` keeps 3 cycles of slack, ``filter_late`` 8 and
+``filter_search`` and ``filter_burst`` 7. Case ``filter_burst_search``, an
+event that a search found with every link ending on a candidate of four stubs
+per inner layer in cycle 22, offers the first part of engine 7 one cycle late.
+The late part is counted as a schedule fault.
 
 Later parts have more room. Every part of an engine starts at least 5 cycles
 after the one before it (it loads at least 2 inner stubs and runs at least 3
 tests), while the walk makes at least one more part known per step. The
-emitter offers one part per cycle from cycle 26, and at most 8 + 1.6 *x* parts
+emitter offers one part per cycle from cycle 32, and at most 8 + 1.6 *x* parts
 are due by cycle 55 + *x* (eight engines that run 5-cycle parts), against
-26 + *x* offered. This holds for *x* up to 30. Beyond that only an event whose
-60 candidates give every engine six or more 5-cycle parts comes within three
-parts of the bound, and that case is not proven. The 16-entry part FIFO of
-each engine is what the emitter relies on there.
+24 + *x* offered. This holds for *x* up to 26. Beyond that the count does not
+prove the bound, and the 16-entry part FIFO of each engine is what the emitter
+relies on there.
 
 The RTL asserts in simulation that every part is offered in time, and a late
 part is counted as a fault (``count_inc[15]``). A search for slow events

@@ -9,18 +9,21 @@ module dispatch_filter
 
   input  logic [15:0]       z0_max,
 
-  // finished candidate, in link order
+  // end of every candidate, and the directory entry to write for it
+  input  logic              in_end,
   input  logic              in_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  fmeta_t            in_meta,
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // kept inner stubs of the arriving candidate
+  // kept inner stub, with the candidate's kept counts on layers 0 to 2 before it
   input  logic              stub_we,
   input  logic [1:0]        stub_layer,
-  input  logic [1:0]        stub_index,
+  input  logic [2:0][2:0]   stub_counts,
   input  logic [13:0]       stub_r,
   input  logic [14:0]       stub_z,
 
-  // directory write, in the order of the candidates
+  // directory write, four cycles after the candidate's end
   output logic              out_valid,
   output logic [5:0]        out_addr,
   output dir_t              out_dir,
@@ -30,288 +33,386 @@ module dispatch_filter
   output logic [3:0]        busy
 );
 
+  localparam int LANES = 3;
+  localparam int QUEUE = 6;
+
+  typedef struct packed {
+    logic [13:0] r;
+    logic [14:0] z;
+    logic [29:0] limit;             // z0_max r
+  } fstub_t;
+
+  // Partners of a stub on one layer, stubs 2 half and 2 half + 1
+  typedef struct packed {
+    logic       slot;               // waiting stub that owns the group
+    logic [1:0] layer;
+    logic       half;
+    logic       both;               // stub 2 half + 1 exists
+  } group_t;
+
   logic filter_on;
   assign filter_on = z0_max != 16'hFFFF;
 
-  logic [4:0]  acc_p1_q;
-  logic [5:0]  acc_p2_q;
-  logic [47:0] acc_mask_q, acc_place_q;
-  logic [2:0]  snap_count;
-  logic [1:0]  phase;                  // seed type of the row being issued
-  logic [1:0]  row;
+  // Arriving stub
+  fstub_t     arrive;
+  logic [1:0] arrive_index;
 
-  // Candidate queue. Each candidate takes one row slot or more, and it leaves the queue when its
-  // last row reaches the output. Only candidates with seeds to check keep their stubs.
-  fmeta_t     meta [16];
-  logic [3:0] meta_wp, issue_rp, out_rp;
-  logic [1:0] snap_wp, snap_rp;
-  logic [3:0][3:0] pending;
+  assign arrive.r      = stub_r;
+  assign arrive.z      = stub_z;
+  assign arrive.limit  = z0_max * stub_r;
+  assign arrive_index  = stub_counts[stub_layer][1:0];
 
-  // Stub stores in four slots. The arriving candidate fills slot snap_wp, which moves on only
-  // when the candidate has seeds to check. Layers 0 and 1 give the row stubs, layers 1 and 2
-  // the column stubs, one store per column so that a row reads all four at once.
-  logic [28:0] row_store [32];
-  logic [28:0] col_stub [4];
+  // Stub store, split by index parity so that a lane reads both stubs of a group at once
+  fstub_t even_store [8];
+  fstub_t odd_store [8];
 
   always_ff @(posedge clk)
-    if (stub_we && stub_layer != 2'd2)
-      row_store[{snap_wp, stub_layer[0], stub_index}] <= {stub_r, stub_z};
+    if (stub_we) begin
+      if (arrive_index[0]) odd_store[{stub_layer, arrive_index[1]}] <= arrive;
+      else even_store[{stub_layer, arrive_index[1]}] <= arrive;
+    end
 
-  for (genvar u = 0; u < 4; u++) begin : g_col
-    logic [28:0] col_store [8];
-
-    always_ff @(posedge clk)
-      if (stub_we && stub_layer != 2'd0 && stub_index == 2'(u))
-        col_store[{snap_wp, stub_layer[1]}] <= {stub_r, stub_z};
-
-    assign col_stub[u] = col_store[{snap_rp, phase != 2'd0}];
-  end
-
-  always_ff @(posedge clk)
-    if (in_valid) meta[meta_wp] <= in_meta;
-
-  // Issue one row of seeds per cycle: a stub of the lower seed layer against up to four stubs
-  // of the upper layer, in the order of the full seed list
-  /* verilator lint_off UNUSEDSIGNAL */
-  fmeta_t     head;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic       head_valid;
-  logic [2:0] rows, cols;
-  logic       check;
-
-  // A candidate that finds the queue empty is issued in the cycle it ends
-  assign head       = (issue_rp == meta_wp) ? in_meta : meta[issue_rp];
-  assign head_valid = issue_rp != meta_wp || in_valid;
+  // List the arriving stub's groups, lower other layer first. The list is formed for every
+  // layer the stub may have and picked by its layer last, because it feeds the store address
+  // of the check units.
+  logic                 slot_next;
+  group_t [2:0][3:0]    layer_group;
+  logic   [2:0][2:0]    layer_groups;
+  group_t [3:0]         arrive_group;
+  logic   [2:0]         arrive_groups;
 
   always_comb begin
-    case (phase)
-      2'd0:    begin rows = head.a; cols = head.b; end
-      2'd1:    begin rows = head.b; cols = head.c; end
-      default: begin rows = head.a; cols = head.c; end
-    endcase
-    check = head.check;
-  end
-
-  // Phases without seeds are stepped over in the cycle that reaches them
-  logic       row_ok, last_row, issue;
-  logic [1:0] phase_next;
-
-  always_comb begin
-    logic has1, has2;
-    has1     = head.outer && head.b != 3'd0 && head.c != 3'd0;
-    has2     = head.outer && head.a != 3'd0 && head.c != 3'd0;
-    row_ok   = check && rows != 3'd0 && cols != 3'd0;
-    issue    = head_valid;
-    last_row = !check;
-    phase_next = phase;
-    if (check) begin
-      if (!row_ok || 3'(row) == rows - 3'd1) begin
-        case (phase)
-          2'd0:    begin phase_next = has1 ? 2'd1 : has2 ? 2'd2 : 2'd3; end
-          2'd1:    begin phase_next = has2 ? 2'd2 : 2'd3; end
-          default: phase_next = 2'd3;
-        endcase
-        last_row = phase_next == 2'd3;
+    for (int l = 0; l < 3; l++) begin
+      logic [1:0] near, far;
+      logic [2:0] near_count, far_count;
+      logic [1:0] near_groups, far_groups;
+      near        = (l == 0) ? 2'd1 : 2'd0;
+      far         = (l == 2) ? 2'd1 : 2'd2;
+      near_count  = stub_counts[near];
+      far_count   = stub_counts[far];
+      near_groups = 2'(near_count != 3'd0) + 2'(near_count > 3'd2);
+      far_groups  = 2'(far_count != 3'd0) + 2'(far_count > 3'd2);
+      layer_groups[l] = 3'(near_groups) + 3'(far_groups);
+      for (int g = 0; g < 4; g++) begin
+        logic [2:0] stubs;
+        logic       half;
+        if (2'(g) < near_groups) begin
+          layer_group[l][g].layer = near;
+          half  = 1'(g);
+          stubs = near_count;
+        end else begin
+          layer_group[l][g].layer = far;
+          half  = 1'(2'(g) - near_groups);
+          stubs = far_count;
+        end
+        layer_group[l][g].slot = slot_next;
+        layer_group[l][g].half = half;
+        layer_group[l][g].both = stubs > {1'b0, half, 1'b1};
       end
     end
+    arrive_group  = layer_group[stub_layer];
+    arrive_groups = layer_groups[stub_layer];
   end
 
-  // Stage 1: products of the row, straight from the stub store
-  logic         s1_valid, s1_first, s1_last, s1_type01;
-  logic [2:0]   s1_cols;
-  logic signed [29:0] s1_zr [4];         // z1 r2
-  logic signed [29:0] s1_rz [4];         // r1 z2
-  logic signed [30:0] s1_lim2 [4];       // z0_max r2
-  logic signed [30:0] s1_lim1;           // z0_max r1
-  logic         first_row;
+  // Waiting stubs and their groups. At most six groups and two stubs wait, so a stub that has
+  // to wait takes the slot that the stub two places before it has left.
+  group_t     queue [QUEUE];
+  logic [2:0] queue_count;
+  fstub_t     slot_stub [2];
+  logic [1:0] slot_layer [2];
+  logic [1:0] slot_index [2];
 
-  always_ff @(posedge clk) begin
-    logic [28:0]        row_stub;
-    logic [13:0]        r1;
-    logic signed [14:0] z1;
-    row_stub = row_store[{snap_rp, phase == 2'd1, row}];
-    r1   = row_stub[28:15];
-    z1   = $signed(row_stub[14:0]);
-    s1_valid  <= issue;
-    s1_first  <= first_row;
-    s1_last   <= last_row;
-    s1_type01 <= phase == 2'd0;
-    s1_cols   <= row_ok ? cols : 3'd0;
-    s1_lim1   <= $signed({15'd0, z0_max}) * $signed({1'b0, r1});
-    for (int u = 0; u < 4; u++) begin
-      s1_zr[u]   <= z1 * $signed({1'b0, col_stub[u][28:15]});
-      s1_rz[u]   <= $signed({1'b0, r1}) * $signed(col_stub[u][14:0]);
-      s1_lim2[u] <= $signed({15'd0, z0_max}) * $signed({1'b0, col_stub[u][28:15]});
-    end
-    if (rst) s1_valid <= 1'b0;
-  end
+  // Fill the lanes from the queue, then with the arriving stub's groups. The queue's share of
+  // the lanes is registered to keep it off the multiplier path.
+  logic [1:0]       taken;
+  logic [LANES-1:0] queued;
+  logic [2:0]       arrive_taken;
 
-  // Step the row, the phase and the queue
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      first_row <= last_row;
-      if (last_row) begin
-        issue_rp <= issue_rp + 4'd1;
-        phase    <= 2'd0;
-        row      <= 2'd0;
-        if (check) snap_rp <= snap_rp + 2'd1;
-      end else if (phase_next != phase) begin
-        phase <= phase_next;
-        row   <= 2'd0;
+  assign arrive_taken = stub_we ? ((arrive_groups > 3'(3 - taken)) ? 3'(3 - taken) : arrive_groups)
+                                : 3'd0;
+
+  logic   [LANES-1:0]      lane_valid;
+  group_t [LANES-1:0]      lane_group;
+  fstub_t [LANES-1:0]      lane_stub;
+  logic   [LANES-1:0][1:0] lane_layer, lane_index;
+
+  always_comb
+    for (int q = 0; q < LANES; q++) begin
+      if (queued[q]) begin
+        lane_valid[q]  = 1'b1;
+        lane_group[q]  = queue[q];
+        lane_stub[q]   = slot_stub[queue[q].slot];
+        lane_layer[q]  = slot_layer[queue[q].slot];
+        lane_index[q]  = slot_index[queue[q].slot];
       end else begin
-        row <= row + 2'd1;
+        lane_valid[q]  = stub_we && 3'(2'(q) - taken) < arrive_groups;
+        lane_group[q]  = arrive_group[2'(q) - taken];
+        lane_stub[q]   = arrive;
+        lane_layer[q]  = stub_layer;
+        lane_index[q]  = arrive_index;
       end
     end
-    if (in_valid) begin
-      meta_wp <= meta_wp + 4'd1;
-      if (in_meta.check) snap_wp <= snap_wp + 2'd1;
+
+  // Move the queue on and append the groups that found no lane
+  logic [2:0] kept, rest;
+
+  assign kept = queue_count - 3'(taken);
+  assign rest = stub_we ? arrive_groups - arrive_taken : 3'd0;
+
+  group_t padded [QUEUE + 7];
+
+  always_comb begin
+    for (int p = 0; p < QUEUE + 7; p++) padded[p] = '0;
+    for (int p = 0; p < QUEUE; p++) padded[p] = queue[p];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < QUEUE; p++)
+      if (3'(p) < kept) queue[p] <= padded[p + 32'(taken)];
+      else queue[p] <= arrive_group[2'(3'(p) - kept + arrive_taken)];
+    queue_count <= kept + rest;
+    taken       <= (kept + rest > 3'd3) ? 2'd3 : 2'(kept + rest);
+    for (int q = 0; q < LANES; q++) queued[q] <= 3'(q) < kept + rest;
+
+    if (rest != 3'd0) begin
+      slot_stub[slot_next]   <= arrive;
+      slot_layer[slot_next]  <= stub_layer;
+      slot_index[slot_next]  <= arrive_index;
+      slot_next              <= !slot_next;
     end
-    snap_count <= snap_count + 3'(in_valid && in_meta.check) - 3'(issue && last_row && check);
+
     if (rst) begin
-      meta_wp   <= '0;
-      issue_rp  <= '0;
-      snap_wp   <= '0;
-      snap_rp   <= '0;
-      phase     <= 2'd0;
-      row       <= 2'd0;
-      first_row <= 1'b1;
-      snap_count <= '0;
+      queue_count <= '0;
+      taken       <= '0;
+      queued      <= '0;
+      slot_next   <= 1'b0;
     end
   end
 
-  // Stage 2: num = z1 r2 - r1 z2 and d = z0_max (r2 - r1)
-  logic         s2_valid, s2_first, s2_last, s2_type01;
-  logic [2:0]   s2_cols;
-  logic signed [30:0] s2_num [4];
-  logic signed [31:0] s2_d [4];
+  // Check units, two per lane. Stage 1 forms z1 r2, r1 z2 and the limit difference
+  // z0_max (r2 - r1), taken one lower when r2 < r1 so that stage 2 needs sign bits only.
+  logic [2*LANES-1:0]              check_valid, check_flip;
+  logic [2*LANES-1:0][5:0]         check_pair;
+  logic signed [29:0]              check_zr [2*LANES];
+  logic signed [29:0]              check_rz [2*LANES];
+  logic signed [30:0]              check_bound [2*LANES];
+
+  for (genvar u = 0; u < 2 * LANES; u++) begin : g_unit
+    localparam int Q = u / 2;
+    localparam bit E = u % 2 == 1;
+
+    fstub_t     partner;
+    logic [1:0] kind;
+    logic [1:0] partner_index;
+    logic       lower, flip;
+
+    assign partner = E ? odd_store[{lane_group[Q].layer, lane_group[Q].half}]
+                       : even_store[{lane_group[Q].layer, lane_group[Q].half}];
+
+    // Seed type and position of the pair: layers 0 and 1, 1 and 2, or 0 and 2
+    always_comb begin
+      partner_index = {lane_group[Q].half, E};
+      lower = lane_layer[Q] < lane_group[Q].layer;
+      case (3'(lane_layer[Q]) + 3'(lane_group[Q].layer))
+        3'd1:    kind = 2'd0;
+        3'd3:    kind = 2'd1;
+        default: kind = 2'd2;
+      endcase
+      flip = partner.r < lane_stub[Q].r;
+    end
+
+    always_ff @(posedge clk) begin
+      check_valid[u] <= lane_valid[Q] && (!E || lane_group[Q].both);
+      check_flip[u]  <= flip;
+      check_pair[u]  <= {kind, lower ? lane_index[Q] : partner_index,
+                               lower ? partner_index : lane_index[Q]};
+      check_zr[u]    <= $signed(lane_stub[Q].z) * $signed({1'b0, partner.r});
+      check_rz[u]    <= $signed({1'b0, lane_stub[Q].r}) * $signed(partner.z);
+      check_bound[u] <= $signed({1'b0, partner.limit}) + $signed({1'b1, ~lane_stub[Q].limit})
+                        + $signed({30'd0, !flip});
+      if (rst) check_valid[u] <= 1'b0;
+    end
+  end
+
+  // Set the pass bit of each pair. |num| <= z0_max |r2 - r1| holds when bound - num and
+  // bound + num both have the sign of the flip. A candidate's pairs are read out in the cycle
+  // in which the next candidate can first set a bit, so one set of bits serves every candidate.
+  logic [47:0] pairs;
+  logic        clear;
 
   always_ff @(posedge clk) begin
-    s2_valid  <= s1_valid;
-    s2_first  <= s1_first;
-    s2_last   <= s1_last;
-    s2_type01 <= s1_type01;
-    s2_cols   <= s1_cols;
-    for (int u = 0; u < 4; u++) begin
-      s2_num[u] <= 31'(s1_zr[u]) - 31'(s1_rz[u]);
-      s2_d[u]   <= 32'(s1_lim2[u]) - 32'(s1_lim1);
+    logic [47:0] next;
+    next = clear ? '0 : pairs;
+    for (int u = 0; u < 2 * LANES; u++) begin
+      logic signed [29:0] num;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [31:0] low_side, high_side;
+      /* verilator lint_on UNUSEDSIGNAL */
+      num       = check_zr[u] - check_rz[u];
+      low_side  = 32'(check_bound[u]) - 32'(num);
+      high_side = 32'(check_bound[u]) + 32'(num);
+      if (check_valid[u] && (!filter_on || (low_side[31] == check_flip[u]
+                                            && high_side[31] == check_flip[u])))
+        next[check_pair[u]] = 1'b1;
     end
-    if (rst) s2_valid <= 1'b0;
+    pairs <= next;
+    if (rst) pairs <= '0;
   end
 
-  // Stage 3: pass bits. |num| <= |d| holds when d - num and d + num both have the sign of d or
-  // are zero, which needs no absolute value.
-  logic         s3_valid, s3_first, s3_last, s3_type01;
-  logic [2:0]   s3_cols;
-  logic [3:0]   s3_pass;
+  // Candidate end, then three stages while the last pairs are checked
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] addr;
+    logic [2:0] a, b, c;
+    logic [4:0] n;
+    logic       outer;
+    logic       capped;
+    logic       work;
+    logic [4:0] ab;
+    logic [4:0] bc;
+  } end_t;
+
+  end_t end1, end2, end3;
+  /* verilator lint_off UNUSEDSIGNAL */
+  end_t done;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    s3_valid  <= s2_valid;
-    s3_first  <= s2_first;
-    s3_last   <= s2_last;
-    s3_type01 <= s2_type01;
-    s3_cols   <= s2_cols;
-    for (int u = 0; u < 4; u++) begin
-      logic signed [32:0] x, y;
-      x = 33'(s2_d[u]) - 33'(s2_num[u]);
-      y = 33'(s2_d[u]) + 33'(s2_num[u]);
-      s3_pass[u] <= 3'(u) < s2_cols
-                    && (s2_d[u][31] ? (x[32] || x == 33'd0) && (y[32] || y == 33'd0)
-                                    : !x[32] && !y[32]);
+    end1.valid  <= in_end && in_valid;
+    end1.addr   <= in_meta.addr;
+    end1.a      <= in_meta.a;
+    end1.b      <= in_meta.b;
+    end1.c      <= in_meta.c;
+    end1.n      <= in_meta.n;
+    end1.outer  <= in_meta.outer;
+    end1.capped <= in_meta.capped;
+    end1.work   <= in_meta.work;
+    end1.ab     <= 5'(mul(6'(in_meta.a), 5'(in_meta.b)));
+    end1.bc     <= 5'(mul(6'(in_meta.b), 5'(in_meta.c)));
+    end2 <= end1;
+    end3 <= end2;
+    if (rst) begin
+      end1.valid <= 1'b0;
+      end2.valid <= 1'b0;
+      end3.valid <= 1'b0;
     end
-    if (rst) s3_valid <= 1'b0;
   end
 
-  // Stage 4: collect the pass bits of the candidate in seed order
-  logic [47:0] acc_mask, acc_place;
-  logic [4:0]  acc_p1;
-  logic [5:0]  acc_p2;
+  logic ended1, ended2, ended3;
 
+  always_ff @(posedge clk) begin
+    ended1 <= in_end;
+    ended2 <= ended1;
+    ended3 <= ended2;
+    if (rst) {ended1, ended2, ended3} <= '0;
+  end
+
+  assign clear = ended3;
+
+  // Put the pairs into seed order, type 01 at i b + j, type 12 at ab + j c + k and type 02 at
+  // ab + bc + i c + k. Rows are packed to the final counts first and shifted into place after.
+  function automatic logic [15:0] pack_rows(input logic [15:0] rows, input logic [2:0] width);
+    logic [15:0] packed_rows;
+    packed_rows = '0;
+    for (int s = 0; s < 16; s++)
+      for (int w = 1; w <= 4; w++)
+        if (32'(width) == w && s / w < 4) packed_rows[s] = rows[4 * (s / w) + s % w];
+    return packed_rows;
+  endfunction
+
+  function automatic logic [4:0] ones16(input logic [15:0] bits);
+    logic [4:0] tally;
+    tally = '0;
+    for (int k = 0; k < 16; k++) tally = tally + 5'(bits[k]);
+    return tally;
+  endfunction
+
+  logic [15:0] first_seeds;
+  logic [31:0] outer_seeds;
+  logic [4:0]  first_count;
+  logic [5:0]  outer_count;
+
+  always_ff @(posedge clk) begin
+    logic outer_on;
+    outer_on = end3.work && end3.outer;
+    first_seeds <= end3.work ? pack_rows(pairs[15:0], end3.b) : '0;
+    outer_seeds <= outer_on ? 32'(pack_rows(pairs[31:16], end3.c))
+                              | (32'(pack_rows(pairs[47:32], end3.c)) << end3.bc)
+                            : '0;
+    first_count <= end3.work ? ones16(pairs[15:0]) : '0;
+    outer_count <= outer_on ? 6'(ones16(pairs[31:16])) + 6'(ones16(pairs[47:32])) : '0;
+    done <= end3;
+    if (rst) done.valid <= 1'b0;
+  end
+
+  // Write the entry with its charge
   always_comb begin
-    logic [47:0] place, mask;
-    logic [2:0]  count;
-    place = s3_first ? 48'd1 : acc_place_q;
-    mask  = s3_first ? 48'd0 : acc_mask_q;
-    count = 3'(s3_pass[0]) + 3'(s3_pass[1]) + 3'(s3_pass[2]) + 3'(s3_pass[3]);
-    for (int u = 0; u < 4; u++)
-      if (s3_pass[u]) mask = mask | (place << u);
-    acc_mask  = mask;
-    acc_place = place;
-    acc_p1    = (s3_first ? 5'd0 : acc_p1_q) + (s3_type01 ? 5'(count) : 5'd0);
-    acc_p2    = (s3_first ? 6'd0 : acc_p2_q) + (s3_type01 ? 6'd0 : 6'(count));
-  end
-
-  logic        out_last;
-
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      acc_mask_q  <= acc_mask;
-      acc_place_q <= acc_place << s3_cols;
-      acc_p1_q    <= acc_p1;
-      acc_p2_q    <= acc_p2;
-    end
-    out_last <= s3_valid && s3_last;
-    if (rst) out_last <= 1'b0;
-  end
-
-  // Output: counts and charge from the pass bits, or from the seed counts without the filter
-  fmeta_t done;
-  assign done = meta[out_rp];
-
-  always_comb begin
-    logic [4:0] p1, t1;
-    logic [5:0] p2;
-    logic [4:0] t2;
-    logic [5:0] seeds;
-    if (done.check) begin
-      p1 = acc_p1_q;
-      p2 = acc_p2_q;
-    end else if (!filter_on && done.work) begin
-      p1 = 5'(mul(6'(done.a), 5'(done.b)));
-      p2 = done.outer ? 6'(mul(6'(done.a) + 6'(done.b), 5'(done.c))) : 6'd0;
-    end else begin
-      p1 = '0;
-      p2 = '0;
-    end
+    logic [4:0] t1, t2;
     t1 = done.n - 5'(done.a) - 5'(done.b);
     t2 = t1 - 5'(done.c);
-    seeds = 6'(p1) + p2;
-    out_valid      = out_last;
+    out_valid      = done.valid;
     out_addr       = done.addr;
     out_dir.ab     = 4'(done.a) + 4'(done.b);
     out_dir.c      = done.c;
     out_dir.n      = done.n;
     out_dir.outer  = done.outer;
     out_dir.capped = done.capped;
-    out_dir.p1     = p1;
-    out_dir.p2     = p2;
-    out_dir.charge = 10'(done.a) + 10'(done.b) + 10'(done.c) + 10'(mul(6'(p1), t1))
-                     + 10'(mul(p2, t2));
-    if (done.check) out_mask = acc_mask_q;
-    else for (int k = 0; k < 48; k++) out_mask[k] = 6'(k) < seeds;
+    out_dir.p1     = first_count;
+    out_dir.p2     = outer_count;
+    out_dir.charge = 10'(done.a) + 10'(done.b) + 10'(done.c) + 10'(mul(6'(first_count), t1))
+                     + 10'(mul(outer_count, t2));
+    out_mask       = 48'(first_seeds) | (48'(outer_seeds) << done.ab);
   end
 
   // Count the candidates in flight per slot tag
+  logic [3:0][3:0] pending;
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++)
-      pending[t] <= pending[t] + 4'(in_valid && in_meta.addr[5:4] == 2'(t))
-                    - 4'(out_last && done.addr[5:4] == 2'(t));
-    if (out_last) out_rp <= out_rp + 4'd1;
-    if (rst) begin
-      pending <= '0;
-      out_rp  <= '0;
-    end
+      pending[t] <= pending[t] + 4'(in_end && in_valid && in_meta.addr[5:4] == 2'(t))
+                    - 4'(out_valid && done.addr[5:4] == 2'(t));
+    if (rst) pending <= '0;
   end
 
   always_comb
     for (int t = 0; t < 4; t++) busy[t] = pending[t] != 4'd0;
 
 `ifndef SYNTHESIS
+  // Check that at most six groups wait, that a waiting stub never takes a slot still in use
+  // and that no pair of a candidate is checked after its read-out
+  logic                parity;
+  logic [1:0]          slot_parity;
+  logic [2*LANES-1:0]  check_parity;
+
+  always_ff @(posedge clk) begin
+    if (rest != 3'd0) slot_parity[slot_next] <= parity;
+    for (int u = 0; u < 2 * LANES; u++)
+      check_parity[u] <= (2'(u / 2) < taken) ? slot_parity[queue[u / 2].slot] : parity;
+    if (in_end) parity <= !parity;
+    if (rst) parity <= 1'b0;
+  end
+
+  logic [2:0] parity_end;
+
+  always_ff @(posedge clk) parity_end <= {parity_end[1:0], parity};
+
   always_ff @(posedge clk)
-    if (!rst && in_valid && in_meta.check && snap_count == 3'd3 && !(issue && last_row && check))
-      $error("seed filter: more than three candidates wait for their checks");
-  always_ff @(posedge clk)
-    if (!rst && in_valid && meta_wp + 4'd1 == out_rp)
-      $error("seed filter: candidate queue full");
+    if (!rst) begin
+      if (4'(kept) + 4'(rest) > 4'(QUEUE))
+        $error("seed filter: pair queue overflow");
+      if (rest != 3'd0)
+        for (int p = 0; p < QUEUE; p++)
+          if (3'(p) < kept && padded[p + 32'(taken)].slot == slot_next)
+            $error("seed filter: waiting stub slot still in use");
+      if (clear) begin
+        for (int p = 0; p < QUEUE; p++)
+          if (3'(p) < queue_count && slot_parity[queue[p].slot] == parity_end[2])
+            $error("seed filter: pairs of a candidate still queued at its read-out");
+        for (int u = 0; u < 2 * LANES; u++)
+          if (check_valid[u] && check_parity[u] == parity_end[2])
+            $error("seed filter: pair of a candidate checked at its read-out");
+      end
+    end
 `endif
 
 endmodule

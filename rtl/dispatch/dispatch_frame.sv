@@ -117,21 +117,22 @@ module dispatch_frame
   assign filter_in = finish && count != 4'd15 && !overflow && !discard;
 
   dispatch_filter u_filter (
-    .clk       (clk),
-    .rst       (rst),
-    .z0_max    (z0_max),
-    .in_valid  (filter_in),
-    .in_meta   (meta),
-    .stub_we    (is_stub && keep && inner),
-    .stub_layer (stub.layer[1:0]),
-    .stub_index (stub.layer[1] ? cnt_c[1:0] : stub.layer[0] ? cnt_b[1:0] : cnt_a[1:0]),
-    .stub_r     (stub.r),
-    .stub_z     (stub.z),
-    .out_valid (dir_we),
-    .out_addr  (out_addr),
-    .out_dir   (dir_wdata),
-    .out_mask  (dir_wmask),
-    .busy      (st_busy)
+    .clk         (clk),
+    .rst         (rst),
+    .z0_max      (z0_max),
+    .in_end      (finish),
+    .in_valid    (filter_in),
+    .in_meta     (meta),
+    .stub_we     (is_stub && keep && inner),
+    .stub_layer  (stub.layer[1:0]),
+    .stub_counts ({cnt_c, cnt_b, cnt_a}),
+    .stub_r      (stub.r),
+    .stub_z      (stub.z),
+    .out_valid   (dir_we),
+    .out_addr    (out_addr),
+    .out_dir     (dir_wdata),
+    .out_mask    (dir_wmask),
+    .busy        (st_busy)
   );
 
   assign dir_waddr = out_addr;

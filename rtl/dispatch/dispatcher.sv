@@ -244,9 +244,13 @@ module dispatcher
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Assignment. The walk and the emitter start once the seed filter has written every candidate
-  // of the closing tag. The directory passes a write to a read of the same cycle, so the walk can
-  // start in the cycle after the last write.
+  // Assignment. The walk and the emitter start once the seed filters have written every
+  // candidate of the closing tag, and in cycle 27 at the latest. The directory passes a write to
+  // a read of the same cycle, so the walk can start in the cycle after the last write. A filter
+  // writes four cycles after a candidate's end and a frame that takes part ends by cycle 22, so
+  // a candidate still in a filter in cycle 27 belongs to a frame that missed the close.
+  localparam int T_WALK_LATEST = T_CLOSE + 3;
+
   logic            go_pending, go_idle, walk_go;
   logic [1:0]      go_tag;
   logic [3:0]      go_valid;
@@ -277,7 +281,7 @@ module dispatcher
     if (rst) go_pending <= 1'b0;
   end
 
-  assign walk_go = go_pending && go_idle && !start;
+  assign walk_go = go_pending && !start && (go_idle || slot_pos == 7'(T_WALK_LATEST));
 
   desc_t [7:0] desc;
   logic [7:0]  closed;

@@ -664,6 +664,62 @@ def case_filter_search(seed):
     return case
 
 
+def burst_cand(rng, order, outer=(3, 4, 5), spread=900):
+    """Outer stubs first, then the inner stubs in the given layer order, so that the inner stubs
+    arrive back to back and the last of them ends the candidate."""
+    stubs = [rand_stub(rng, layer) for layer in outer]
+    stubs += [rand_stub(rng, int(layer)) for layer in order]
+    return beam_line(rng, stubs, spread)
+
+
+def case_filter_burst(seed):
+    """Filter on, inner stubs back to back. Every link ends on a candidate of four stubs per
+    inner layer in cycle 22, ordered so that each of its last four stubs pairs with eight
+    earlier ones, after eleven small candidates. The second event has uneven bursts back to back
+    on every link, some without seed types 12 and 02."""
+    case = Case("filter_burst", seed)
+    rng = case.rng
+    case.z0_max = 1280
+    orders = ["000011112222", "111122220000", "222200001111", "000022221111"]
+    links = []
+    for link in range(4):
+        cands = [burst_cand(rng, "012", (3, 4)) for _ in range(11)]
+        cands.append(burst_cand(rng, orders[link], spread=300))
+        links.append(cands)
+    case.slots.append(Event([Frame(c, end_pos=T_CLOSE - 2) for c in links]))
+    uneven = [("000111122", (3, 4, 5)), ("1122220", (3, 4, 5)), ("22220000111", (3, 4, 5)),
+              ("0011112", (3, 4)), ("222211", (4, 5, 3)), ("0000222211", (3, 4, 5)),
+              ("1110002", (5, 4)), ("00122", (3, 4, 5))]
+    links = [[burst_cand(rng, *uneven[(2 * link + k) % 8], spread=300) for k in range(4)]
+             + [burst_cand(rng, orders[link], spread=300)] for link in range(4)]
+    case.slots.append(Event([Frame(c, end_pos=T_CLOSE - 2) for c in links]))
+    return case
+
+
+def case_filter_burst_search(seed):
+    """An event of the filter_burst kind found by a search, with mostly small candidates before
+    the last one on every link. The walk starts in cycle 27 and the first part of engine 7 still
+    comes one cycle late."""
+    case = Case("filter_burst_search", 1)
+    rng = case.rng
+    case.z0_max = 1280
+    e, s1, s2 = ((0, 0, 0), ()), ((1, 1, 1), (3, 4)), ((2, 1, 1), (3, 4, 5))
+    s3, s4, s5 = ((0, 1, 1), (3, 4, 5, 3)), ((2, 2, 1), (3, 4, 5)), ((1, 1, 0), (3, 4, 5))
+    big = ((3, 3, 2), (3, 4, 5))
+    shapes = [[s3, s2, e, ((2, 3, 1), (3, 4, 5, 5)), s1, s2, s2, s2],
+              [s2, s2, s2, s5, s1, e, ((2, 2, 2), (3, 4, 5, 3, 4)), e, s2, s1, e],
+              [s2, e, big, s1, s4, e, s2, e, s1, s2, s1],
+              [e, s2, s2, e, e, e, s1, s3, e, e, s1, s5, s4, big]]
+    orders = ["000011112222", "111122220000", "222200001111", "000022221111"]
+    links = []
+    for link, row in enumerate(shapes):
+        cands = [beam_line(rng, cand_from_counts(rng, *shape)) for shape in row]
+        cands.append(burst_cand(rng, orders[link], spread=300))
+        links.append(cands)
+    case.slots.append(Event([Frame(c, end_pos=T_CLOSE - 2) for c in links]))
+    return case
+
+
 def case_not_fitted(seed):
     case = Case("not_fitted", seed)
     rng = case.rng
@@ -769,6 +825,8 @@ CASES = {
     "filter_strict": case_filter_strict,
     "filter_edge": case_filter_edge,
     "filter_search": case_filter_search,
+    "filter_burst": case_filter_burst,
+    "filter_burst_search": case_filter_burst_search,
     "reset": case_reset,
     "burst": case_burst,
     "late_frame": case_late_frame,
