@@ -433,9 +433,13 @@ leaves the setup of the SRAM inputs negative with the assumed figures.
 In simulation the I/O registers are plain flip-flops and the tristate is
 written in RTL, and ``pin_clk`` comes from the ODDRX1F model in
 ``tb/sim/ecp5``. For synthesis (``SYNTHESIS`` defined) the output
-registers are OFS1P3BX or OFS1P3DX, the tristate control of each data bit
-is its own OFS1P3BX, and the input registers are IFS1P3DX, so that nextpnr
-places them in the I/O logic of the pins.
+registers are OFS1P3BX or OFS1P3DX and the input registers are IFS1P3DX,
+so that nextpnr places them in the I/O logic of the pins. nextpnr 0.11 packs
+no tristate register into the I/O logic, so the tristate control of each data
+bit is a fabric flip-flop. The data bus is released and driven a routed delay
+later than the data changes. That delay is not in the budget below and has
+not been measured on a routed image, so the turnaround between a write and a
+following read is unchecked.
 
 Timing budget
 ~~~~~~~~~~~~~

@@ -31,6 +31,8 @@ module sram_io (
   wire [35:0] dq_out, dq_hold;
 
 `ifdef SYNTHESIS
+  logic [35:0] hold_q;
+
   // Controls high in reset, cke_n, adv_ld_n and zz low after it
   OFS1P3BX #(.GSR("DISABLED")) cke_reg    (.PD(rst), .D(1'b0),     .SP(1'b1), .SCLK(sram_clk), .Q(pin_cke_n));
   OFS1P3BX #(.GSR("DISABLED")) adv_reg    (.PD(rst), .D(1'b0),     .SP(1'b1), .SCLK(sram_clk), .Q(pin_adv_ld_n));
@@ -51,7 +53,12 @@ module sram_io (
   // input register takes the same reset, because a pin's I/O logic has one.
   for (genvar i = 0; i < 36; i++) begin : data
     OFS1P3DX #(.GSR("DISABLED")) out_reg (.CD(rst), .D(bus_dq_out[i]), .SP(1'b1), .SCLK(sram_clk), .Q(dq_out[i]));
-    OFS1P3BX #(.GSR("DISABLED")) hold_reg (.PD(rst), .D(!bus_dq_drive), .SP(1'b1), .SCLK(sram_clk), .Q(dq_hold[i]));
+    // nextpnr packs no tristate register into the I/O logic, so the hold flop is a fabric flop
+    always_ff @(posedge sram_clk or posedge rst) begin
+      if (rst) hold_q[i] <= 1'b1;
+      else     hold_q[i] <= !bus_dq_drive;
+    end
+    assign dq_hold[i] = hold_q[i];
     IFS1P3DX #(.GSR("DISABLED")) in_reg (.CD(rst), .D(pin_dq[i]), .SP(1'b1), .SCLK(sram_clk), .Q(bus_dq_in[i]));
   end
 `else
