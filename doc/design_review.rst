@@ -7,7 +7,8 @@ A second reading of the plan and the requirements added the cases 16 to 20,
 and the model check of the host protocol added 21 and 22. The changes that
 the design made to the plan (the beam-spot seed filter, the inner-only load
 charge, the bank layout, the fit issue rule and the session tags) were
-reviewed again in the same way, which added the cases 23 to 32. Each row gives the
+reviewed again in the same way, which added the cases 23 to 32, and the fit
+engine's issue-grid contract added case 33. Each row gives the
 failing case, its severity, the fix now in the design and the test or run
 that covers it. The status column says whether that test has run on the
 current design and what it gave.
@@ -314,4 +315,21 @@ current design and what it gave.
        the board) in the pin plan, the frozen list and the pin check, and E30
        stays reserved.
      - ``make pins``; pack log of the full-size run
+     - passes
+   * - 33
+     - The fit engine shares its solver, normalizer and operand paths between
+       steps of different phases modulo 16. A candidate issued off its
+       engine's 16-cycle grid, for example after a processing reset that
+       moves the event reference, would collide with the candidate before it
+       and corrupt both results.
+     - serious
+     - The dispatcher issues only on the absolute grid, whose phase per
+       engine changes only with the slot timer phase, which is accepted only
+       in the configure state after the drain, when no candidate has been
+       issued for far more than the 56-cycle latency. The engine accepts a
+       candidate a multiple of 16 cycles after the previous one or at least
+       56 cycles after it, and asserts it in simulation.
+     - ``tb/unit/fit`` set ``broken_spacing`` (the assertion fires); every
+       top-level case, among them ``proc_reset``, ``stop_restart`` and
+       ``align_wrap``, with the assertion silent
      - passes

@@ -404,83 +404,184 @@ writes.
 Engine organization
 -------------------
 
-The engine is one fixed pipeline. A stage strobe, the input valid delayed by
-one to 56 cycles, enables each register at its own offset, and a value is
-read within 16 cycles of being written, before the next candidate can reach
-the same stage. Values that are needed later are copied forward.
+The engine is one pipeline of 56 stages that is scheduled modulo 16. Every
+step of a candidate runs at a fixed cycle after ``in_valid``, and its phase
+is that cycle modulo 16. Candidates arrive on the 16-cycle grid, so all
+candidates in flight, at most four, are at the same phase in every cycle. A
+unit can therefore serve several steps, of one candidate or of different
+candidates, as long as no two of them have the same phase. Each register is
+enabled by a stage strobe (``in_valid`` delayed by one to 56 cycles) and is
+read within 16 cycles of being written, before the candidate behind writes
+it again. Values that are needed later are copied forward.
 
-Each multiplier serves one group of steps, and every product of a group falls
-within 16 consecutive cycles. Candidates at least 16 cycles apart therefore
-never compete for a multiplier, and the operand multiplexers select by stage
-strobe alone.
+Schedule
+~~~~~~~~
 
-=========== ============== ==================================================== ==========
-Group       Multipliers    Products                                             Cycles
-=========== ============== ==================================================== ==========
-sums        M0 to M3       stub sums, one stub per cycle (36), first fit        4 to 16
-                           determinant and numerators (6)
-first fit   M4 to M6       first fit reciprocal and slope (5), first residuals  21 to 35
-                           (12), bend terms (12), refit r-phi determinant and
-                           numerators (5)
-refit       M7 to M11      refit r-z determinant and numerators (6), the last   35 to 50
-                           refit r-phi numerator product (1), both refit
-                           reciprocals and slopes (10), refit residuals and
-                           squares (27)
-=========== ============== ==================================================== ==========
+The table lists every step with the unit it runs on. For a multiplier the
+cycle is the one in which its operand registers are loaded, and the product
+register follows one cycle later. The other cycles are those in which the
+step's result register is written.
 
-The cycles count the product registers after ``in_valid``. The r-phi stubs
-and then the r-z stubs are accumulated on one set of adders, and the r-phi
-sums are copied into holding registers when they are complete.
+=========================================== ============================ ============== ================
+Step                                        Unit                         Cycles         Phases
+=========================================== ============================ ============== ================
+Coordinates, table index, reference stub    capture registers            0              0
+Gain codes, magnitude ORs                   gain code memories           1              1
+Gains and exponents                         leading-one search           2              2
+Weight words (r-phi, then r-z stubs)        block RAM port A             1 to 9         1 to 9
+Scale words                                 block RAM port A             10 to 15       10 to 15
+``cw * xs``, ``cw * os``                    M0, M1                       3 to 11        3 to 11
+``as * xs``, ``as * os``                    M2, M3                       5 to 13        5 to 13
+Sums, r-phi stubs then r-z stubs            sum adders                   6 to 15        6 to 15
+First fit operands                          walk subtractor, normalizer  12, 13         12, 13
+First fit determinant                       M0, M1                       14             14
+First fit numerators                        M0 to M3                     15             15
+Refit operands of every removal             walk subtractor, normalizer  16 to 27       0 to 11
+First fit solve                             solve path                   16 to 24       0 to 8
+First fit reciprocal, Newton products       M7 to M9                     20, 22         4, 6
+First residuals ``m * x``                   M4 to M6                     25, 26         9, 10
+First residuals ``res * s``                 M4 to M6                     27, 28         11, 12
+Bend prediction ``k * rinv1``               M4 to M6                     29, 30         13, 14
+Bend squares                                M4 to M6                     31, 32         15, 0
+Worst stub and removal                      comparators                  30 to 32       14, 15, 0
+Refit operand reads, r-phi then r-z         operand memory               32, 33         0, 1
+Refit r-phi determinant, numerators         M0 to M3                     33, 34         1, 2
+Refit r-z determinant, numerators           M7 to M10                    34, 35         2, 3
+Refit r-phi solve                           solve path                   35 to 43       3 to 11
+Refit r-z solve                             solve path                   36 to 44       4 to 12
+Thresholds read                             block RAM port B             35 to 49       3 to 15, 0, 1
+Thresholds minus bend feature               threshold chain              37 to 51       5 to 15, 0 to 3
+Refit reciprocal products                   M7 to M9                     39, 40         7, 8
+Refit Newton products                       M7, M8                       41, 42         9, 10
+Refit residuals ``m * x``                   M7 to M11                    44, 45         12, 13
+Refit residuals ``res * s``                 M7 to M11                    46, 47         14, 15
+Refit squares                               M7 to M11                    48, 49         0, 1
+Chi-square sums and features                chi-square adders            50 to 52       2 to 4
+Chi-square code                             comparators, count           53, 54         5, 6
+Result                                      output register              55             7
+=========================================== ============================ ============== ================
 
-While the first fit runs, the refit operands for every possible removal, and
-for no removal, are computed one entry per cycle by one subtractor and one
-normalizer. The r-z entries come first (cycles 17 to 20), while the r-z sums
-are still in the accumulators, and the r-phi entries follow from the holding
-registers (cycles 21 to 27). Each stub's own sum terms wait in a free-running
-circular buffer of 16 entries, which is read 4 cycles (r-z) or 14 cycles
-(r-phi) after it is written, one cycle less for the terms of the second
-multiplier pair. The eleven operand sets go into one distributed memory of 16
-entries, the set written *p* cycles after cycle 17 at entry *p*, so the
-removal decision only forms a read address. The r-phi set is read at cycle 32
-and the r-z set at cycle 33. The next candidate writes entry *p* no earlier
-than cycle 33 + *p*, so no entry is overwritten while it is still needed.
+The multipliers carry the 120 products of a candidate as follows.
+
+=========== ======== ==========================================
+Multiplier  Products Phases
+=========== ======== ==========================================
+M0, M1      13 each  1 to 11, 14, 15
+M2, M3      11 each  2, 5 to 13, 15
+M4 to M6    8 each   0, 9 to 15
+M7, M8      14 each  0 to 4, 6 to 10, 12 to 15
+M9          10       0, 1, 3, 4, 7, 8, 12 to 15
+M10         7        0, 1, 3, 12 to 15
+M11         3        0, 12, 14
+=========== ======== ==========================================
+
+Shared solve path
+~~~~~~~~~~~~~~~~~
+
+All three fits pass through one solve path, which holds the subtractors of
+the determinant and numerators, the leading-one search, the two-step
+normalizing shifts, the reciprocal table, the Newton step and the rounding.
+The first fit enters it at cycle 16, the refit r-phi plane at 35 and the r-z
+plane at 36. These are phases 0, 3 and 4, so the three fits never meet in a
+stage. The numerators P and Q are formed side by side, because a serial P and Q
+would give the r-phi Q and the r-z P the same phase. The first fit and the
+refit r-phi plane read their operands from one register, written at cycles
+13 and 32. Their determinant and numerators run on M0 to M3, which are free
+of the stub sums at phases 14, 15, 1 and 2. The r-z plane runs on M7 to M10.
+The reciprocal and Newton products of all three fits use M7 to M9. Every
+barrel shift by a computed amount is split over two cycles, whole bytes
+first, and the reciprocal table is one block RAM with one read port.
+
+Refit operands
+~~~~~~~~~~~~~~
+
+While the first fit runs, the refit operands for every possible removal,
+and for no removal, are computed one entry per cycle by one subtractor and
+one normalizer. The same subtractor and normalizer form the first fit's
+operands at cycles 12 and 13, with nothing to subtract. The r-phi stubs and
+then the r-z stubs are accumulated on one set of adders. In the cycle that
+adds the last r-phi stub, the sum goes into holding registers and the
+accumulator is cleared for the first r-z stub, so the adders need no gating
+of their feedback. The r-z entries come first (cycles 17 to 20), while the r-z
+sums are still in the accumulators, and the r-phi entries follow from the
+holding registers (cycles 21 to 27). Each stub's own sum terms wait in a
+free-running circular buffer of 16 entries, which is read 4 cycles (r-z) or
+14 cycles (r-phi) after it is written. The eleven operand sets go into one
+distributed memory of 16 entries, the set written *p* cycles after cycle 17
+at entry *p*. The r-phi set is read at cycle 32 and the r-z set at 33. The
+next candidate writes entry *p* at cycle 33 + *p*, and a write takes effect
+at the end of its cycle, so no entry is overwritten before it is read.
+
+Removal decision
+~~~~~~~~~~~~~~~~
 
 The worst stub is found in two steps, layers 0 to 2 one cycle ahead of
-layers 3 to 5. The r-phi and r-z refits share one determinant and reciprocal
-path, the r-z plane one cycle behind. Every barrel shift by a computed amount
-is split over two cycles, whole bytes first. Each residual lane forms the
-offset of its ordinate by the intercept a cycle before the residual, so the
-first fit needs three offset adders and the refit five.
+layers 3 to 5, and each layer's magnitude is compared with the removal
+threshold in the step that finds its own group's winner. The operand memory
+address of the r-phi refit is registered with the decision at cycle 31,
+because the memory read is the tail of that path. The r-z address follows at
+cycle 32.
+
+Residuals and chi-squares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each residual lane forms the offset of its ordinate by the intercept a cycle
+before the residual. The first fit has three lanes and the refit five. A
+removed layer does not enter the refit chi-squares, because its square is
+not enabled at the multiplier and is therefore zero. A square at or above
+2^19 saturates its feature by itself, so only its low 19 bits enter the sums
+and a flag marks the overflow.
 
 The chi-square thresholds minus the bend feature are formed one per cycle
-and shifted into a register chain, in any order, because the code only counts
-the thresholds that the total reaches. Each is clamped to 0 to 65535 on the
-way in. This changes no comparison, because ``f_rphi + f_rz`` is at most
-65534, and it keeps the fifteen comparators at 16 bits.
+and shifted into a register chain, in any order, because the code only
+counts the thresholds that the total reaches. Each is clamped to 0 to 65535
+on the way in. This changes no comparison, because ``f_rphi + f_rz`` is at
+most 65534, and it keeps the fifteen comparators at 16 bits.
 
-The weight words sit in six 16-entry distributed memories, one per layer, so
-all six stubs are read in one cycle. The scale words and the chi-square
-thresholds share one block memory of 32-bit words, which yosys maps to two
-DP16KD in true dual-port mode. Port A takes the host writes and reads the
-scale word of layer *L* at cycle 1 + *L*, and port B reads the thresholds at
-cycles 35 to 49. The reciprocal table is one more dual-port block RAM, port A
-for the first fit and port B for both refits, so an engine uses three DP16KD.
-Each of the three bend lanes has its own copy of the bend scales.
+Table memories
+~~~~~~~~~~~~~~
 
-Every shared register and multiplier is used by one candidate within 16
-consecutive cycles, and an operand memory slot is reused only by a later
-candidate after its last read, so the engine works for any spacing of at
-least 16 cycles, not only on the fit issue grid.
+The weight words, scale words and chi-square thresholds share one block
+memory of 32-bit words, which yosys maps to two DP16KD in true dual-port
+mode. Port A takes the host writes and reads one word a cycle in the order
+the stub stream needs them.
+
+============ ============ ===========================================
+Words        Entries      Read on port A or B
+============ ============ ===========================================
+weight word  256 + index  A, layer *L* at cycle 1 + *L*, inner layer
+                          *L* again at 7 + *L* for the r-z stubs
+scale word   index        A, layer *L* at cycle 10 + *L*
+threshold    144 + *j*    B, threshold *j* at cycle 35 + *j*
+============ ============ ===========================================
+
+The gains are needed at cycle 2, before the weight words have been read.
+Each layer therefore has a 16-entry distributed memory of gain codes, which
+is written with every weight word and read for all six layers at cycle 1.
+The code of a weight *w* is ``16 - bitlen(w)``, and 15 for a zero weight. The
+gain of a plane is the smallest code of its used layers. A zero weight then
+never makes the gain smaller than the other weights do, and a plane whose
+weights are all zero has zero sums whatever its gain. The bend scales are in distributed memory, one copy for
+each bend lane. With the reciprocal table, an engine uses three DP16KD.
 
 Timing and special cases
 ------------------------
 
 ``out_valid`` is asserted for one cycle exactly 56 cycles after each
-``in_valid``, with ``out_res`` valid in the same cycle. Candidates must be at
-least 16 cycles apart, which the fit issue rule of the specification
-guarantees. Results of candidates that are closer are not defined. After
-``rst`` no result is produced until a new candidate arrives, and a candidate
-in flight during a reset is lost.
+``in_valid``, with ``out_res`` valid in the same cycle.
+
+A candidate must arrive either a multiple of 16 cycles after the previous
+candidate or at least 56 cycles after it. The first candidate after ``rst``
+may arrive at any time. The fit issue grid of the specification gives every
+engine its grid slots exactly 16 cycles apart, and a change of the slot
+timer's phase is accepted only in the configure state, after the last event
+has left. A gap of 56 cycles or more leaves nothing in flight, so the next
+candidate sets a new phase. Results of candidates that break the rule are
+not defined. In simulation an assertion in the engine reports every
+``in_valid`` that breaks it, and synthesis leaves the assertion out.
+
+After ``rst`` no result is produced until a new candidate arrives, and a
+candidate in flight during a reset is lost.
 
 The arithmetic is defined for any ``mask``, so a candidate with fewer than
 five stubs, or none, still gives a defined result. A fit over fewer than two
@@ -488,3 +589,20 @@ stubs, or over stubs at one radius, has no line. Truncation in the sums can
 leave its ``D`` slightly positive, so its slope and intercept are defined but
 meaningless. The same candidate always gives the same result, whatever the
 engine and whatever the candidates before it.
+
+Resources
+---------
+
+One engine, out of context at 120 MHz (nextpnr ``--out-of-context --placer
+static``), uses the resources below. The run record gives the figures of
+each seed.
+
+================ ==========
+Resource         Per engine
+================ ==========
+TRELLIS_COMB     8,361
+TRELLIS_FF       5,014
+TRELLIS_DPR16X4  83
+DP16KD           3
+MULT18X18D       12
+================ ==========

@@ -9,9 +9,12 @@ module fit_engine
   // weights and constants
   input  table_wr_t cfg_wr,
 
-  // at most one track every 16 cycles
+  // on the 16-cycle issue grid
   input  logic      in_valid,
+  // the candidate's index field does not enter the result
+  /* verilator lint_off UNUSEDSIGNAL */
   input  tcand_t    in_cand,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // fixed latency, at most FIT_LATENCY_MAX
   output logic      out_valid,
@@ -22,7 +25,8 @@ module fit_engine
 
   // Every register below is written at a fixed offset after in_valid and read
   // within the next 16 cycles, before the next candidate can overwrite it.
-  // Values needed later are copied forward.
+  // Values needed later are copied forward. Candidates in flight are a multiple
+  // of 16 cycles apart, so a unit is shared by steps of distinct phases.
 
   function automatic int bitlen(input logic [39:0] value);
     int length;
@@ -74,6 +78,21 @@ module fit_engine
     return sat18(40'(value));
   endfunction
 
+`ifndef SYNTHESIS
+  // Check the issue spacing. A candidate must follow the one before by a multiple of
+  // 16 cycles, or by at least the latency, when nothing is left in flight.
+  int since_issue;
+  always @(posedge clk)
+    if (rst) since_issue <= LATENCY;
+    else if (in_valid) begin
+      if (since_issue < LATENCY && since_issue % 16 != 0)
+        $error("fit_engine: in_valid %0d cycles after the previous candidate breaks the issue grid",
+               since_issue);
+      since_issue <= 1;
+    end else if (since_issue < LATENCY)
+      since_issue <= since_issue + 1;
+`endif
+
   // Stage strobes
   logic [LATENCY:0] s;
   assign s[0] = in_valid;
@@ -92,33 +111,40 @@ module fit_engine
   // ------------------------------------------------------------------------
   // Capture and stub preparation
 
-  // Take the reference stub and the table index at capture. The candidate's
-  // index field does not enter the result, so its bits are never read.
-  /* verilator lint_off UNUSEDSIGNAL */
-  tcand_t cand;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [15:0] phi_c0;
-  logic signed [14:0] z_c0;
-  logic [3:0] index0 [6];
   // Unpack the stubs with constant indices, which every simulator accepts
-  logic signed [15:0] in_phi [6], stub_phi [6];
-  logic signed [14:0] in_z [6], stub_z [6];
-  logic signed [4:0]  in_bend [6], stub_bend [6];
-  logic [13:0]        stub_r [6];
-  logic [5:0]         in_mtype, stub_mtype, in_mask, cand_mask;
+  logic signed [15:0] in_phi [6];
+  logic signed [14:0] in_z [6];
+  logic signed [4:0]  in_bend [6];
+  logic [13:0]        in_r [6];
+  logic [5:0]         in_mtype, in_mask;
   assign in_mask = in_cand.mask;
-  assign cand_mask = cand.mask;
   for (genvar layer = 0; layer < 6; layer++) begin : g_unpack
-    assign in_phi[layer]     = in_cand.stub[layer].phi;
-    assign in_z[layer]       = in_cand.stub[layer].z;
-    assign in_bend[layer]    = in_cand.stub[layer].bend;
-    assign in_mtype[layer]   = in_cand.stub[layer].mtype;
-    assign stub_phi[layer]   = cand.stub[layer].phi;
-    assign stub_z[layer]     = cand.stub[layer].z;
-    assign stub_bend[layer]  = cand.stub[layer].bend;
-    assign stub_r[layer]     = cand.stub[layer].r;
-    assign stub_mtype[layer] = cand.stub[layer].mtype;
+    assign in_phi[layer]   = in_cand.stub[layer].phi;
+    assign in_z[layer]     = in_cand.stub[layer].z;
+    assign in_bend[layer]  = in_cand.stub[layer].bend;
+    assign in_r[layer]     = in_cand.stub[layer].r;
+    assign in_mtype[layer] = in_cand.stub[layer].mtype;
   end
+
+  typedef struct packed {
+    logic [1:0] slot_tag;
+    logic [5:0] order;
+    logic [1:0] sector;
+    logic [1:0] cls;
+    logic       truncated;
+    logic       capped;
+  } meta_t;
+
+  // Form the stub coordinates relative to the reference stub at capture. The
+  // candidate's index field does not enter the result.
+  logic signed [13:0] x1 [6];
+  logic signed [15:0] y1 [6], u1 [6];
+  logic signed [4:0] bend1 [6];
+  logic [5:0] mtype1, used1;
+  logic signed [15:0] phi_c1;
+  logic signed [14:0] z_c1;
+  logic [3:0] index0 [6];
+  meta_t meta0;
 
   always_ff @(posedge clk)
     if (s[0]) begin
@@ -131,21 +157,31 @@ module fit_engine
           phi = in_phi[layer];
           z = in_z[layer];
         end
-      cand   <= in_cand;
-      phi_c0 <= phi;
-      z_c0   <= z;
+      phi_c1 <= phi;
+      z_c1   <= z;
+      used1  <= in_mask;
+      meta0  <= '{in_cand.slot_tag, in_cand.order, in_cand.sector, in_cand.cls,
+                  in_cand.truncated, in_cand.capped};
       for (int layer = 0; layer < 6; layer++) begin
         logic [4:0] magnitude;
+        logic signed [16:0] dphi;
         magnitude = in_bend[layer] < 0 ? 5'(-in_bend[layer]) : in_bend[layer];
         if (magnitude > 5'd15) magnitude = 5'd15;
         index0[layer] <= {in_mtype[layer], magnitude[3:1]};
+        dphi = 17'(in_phi[layer]) - 17'(phi);
+        x1[layer]     <= 14'(in_r[layer] ^ 14'h2000);
+        // zero the phi offset of an unused layer, so the exponent needs no mask
+        y1[layer]     <= in_mask[layer] ? 16'(sat_width(40'(dphi), 16)) : 16'd0;
+        u1[layer]     <= 16'(in_z[layer]) - 16'(z);
+        bend1[layer]  <= in_bend[layer];
+        mtype1[layer] <= in_mtype[layer];
       end
     end
 
   logic [5:0][3:0]  table_index;
-  logic [5:0][31:0] weight_word;
-  logic [6:0]  scale_addr;
-  logic [31:0] scale_data;
+  logic [5:0][7:0]  weight_code;
+  logic [8:0]  word_addr;
+  logic [31:0] word_data;
   logic [2:0][3:0]  bend_addr;
   logic [2:0][15:0] bend_data;
   logic [3:0]  threshold_addr;
@@ -153,85 +189,88 @@ module fit_engine
   logic [17:0] remove_threshold;
 
   fit_tables u_tables (
-    .clk, .rst, .cfg_wr, .index(table_index), .weight_word, .scale_addr, .scale_data,
-    .threshold_addr, .threshold_data, .bend_addr, .bend_data, .remove_threshold
+    .clk, .rst, .cfg_wr, .index(table_index), .weight_code, .word_addr,
+    .word_data, .threshold_addr, .threshold_data, .bend_addr, .bend_data, .remove_threshold
   );
 
 
-  logic signed [13:0] x1 [6];
-  logic signed [15:0] y1 [6], u1 [6];
-  logic [15:0] w1 [6], v1 [6], sp1 [6], sz1 [6];
-  logic signed [4:0] bend1 [6];
-  logic [5:0] mtype1, used1;
-  logic signed [15:0] phi_c1;
-  logic signed [14:0] z_c1;
+  logic [15:0] sp1 [6], sz1 [6];
+  logic [3:0] code1 [6], code_z1 [3];
 
   // Unpack the table ports with constant indices
-  logic [31:0] weight_unpacked [6];
+  logic [7:0] code_unpacked [6];
   for (genvar layer = 0; layer < 6; layer++) begin : g_table
-    assign table_index[layer]     = index0[layer];
-    assign weight_unpacked[layer] = weight_word[layer];
+    assign table_index[layer]   = index0[layer];
+    assign code_unpacked[layer] = weight_code[layer];
   end
 
   always_ff @(posedge clk)
-    if (s[1]) begin
-      phi_c1 <= phi_c0;
-      z_c1   <= z_c0;
-      used1  <= cand.mask;
+    if (s[1])
       for (int layer = 0; layer < 6; layer++) begin
-        logic signed [16:0] dphi;
-        dphi = 17'(stub_phi[layer]) - 17'(phi_c0);
-        x1[layer]     <= 14'(stub_r[layer] ^ 14'h2000);
-        y1[layer]     <= 16'(sat_width(40'(dphi), 16));
-        u1[layer]     <= 16'(stub_z[layer]) - 16'(z_c0);
-        w1[layer]     <= cand_mask[layer] ? 16'(weight_unpacked[layer]) : 16'd0;
-        v1[layer]     <= cand_mask[layer] && layer < 3 ? 16'(weight_unpacked[layer] >> 16) : 16'd0;
-        bend1[layer]  <= stub_bend[layer];
-        mtype1[layer] <= stub_mtype[layer];
+        code1[layer] <= used1[layer] ? code_unpacked[layer][3:0] : 4'd15;
+        if (layer < 3) code_z1[layer] <= used1[layer] ? code_unpacked[layer][7:4] : 4'd15;
       end
-    end
 
-  // Read the scale words one layer a cycle, layer L at cycle 1 + L
+  // Read one table word a cycle: the weight words of the r-phi stubs at cycles 1
+  // to 6 and of the r-z stubs at 7 to 9, for the stub stream, then the scale words
+  // at 10 to 15
   always_comb begin
-    scale_addr = '0;
-    for (int layer = 0; layer < 6; layer++)
-      if (s[1 + layer]) scale_addr |= {index0[layer][3], 3'(layer), index0[layer][2:0]};
+    word_addr = '0;
+    for (int layer = 0; layer < 6; layer++) begin
+      if (s[1 + layer] || (layer < 3 && s[7 + layer]))
+        word_addr |= {2'b10, index0[layer][3], 3'(layer), index0[layer][2:0]};
+      if (s[10 + layer])
+        word_addr |= {2'b00, index0[layer][3], 3'(layer), index0[layer][2:0]};
+    end
   end
 
   always_ff @(posedge clk)
     for (int layer = 0; layer < 6; layer++)
-      if (s[2 + layer]) begin
-        sp1[layer] <= scale_data[15:0];
-        if (layer < 3) sz1[layer] <= scale_data[31:16];
+      if (s[11 + layer]) begin
+        sp1[layer] <= word_data[15:0];
+        if (layer < 3) sz1[layer] <= word_data[31:16];
       end
+
+  function automatic logic [3:0] min_code(input logic [3:0] a, input logic [3:0] b);
+    return a < b ? a : b;
+  endfunction
 
   // Gains and exponents of both planes
-  logic [4:0] gain_phi, gain_z;
+  logic [3:0] gain_phi, gain_z;
   logic [4:0] ex_phi, ey_phi, ex_z, ey_z;
   logic [4:0] shift_x_phi, shift_o_phi, shift_x_z, shift_o_z;
   logic [4:0] ex_phib, ey_phib, ex_zb, ey_zb;
   // Shift offsets of the P and Q scaling, top + offset before the clamp
   logic [7:0] offset_p1, offset_q1, offset_p_phi, offset_q_phi, offset_p_z, offset_q_z;
 
+  // OR the magnitude bits a cycle ahead of the leading-one search, because the
+  // capture registers hold from cycle 1
+  logic [15:0] or_y, or_u;
+  logic [13:0] or_x, or_xz;
+  always_ff @(posedge clk)
+    if (s[1]) begin
+      logic [13:0] inner_x, outer_x;
+      logic [15:0] any_y, any_u;
+      inner_x = '0; outer_x = '0; any_y = '0; any_u = '0;
+      for (int layer = 0; layer < 6; layer++) begin
+        any_y |= y1[layer][15] ? ~y1[layer] : y1[layer];
+        if (used1[layer] && layer < 3) begin
+          inner_x |= x1[layer][13] ? ~x1[layer] : x1[layer];
+          any_u |= u1[layer][15] ? ~u1[layer] : u1[layer];
+        end
+        if (used1[layer] && layer >= 3) outer_x |= x1[layer][13] ? ~x1[layer] : x1[layer];
+      end
+      or_y  <= any_y;
+      or_u  <= any_u;
+      or_xz <= inner_x;
+      or_x  <= inner_x | outer_x;
+    end
+
   always_ff @(posedge clk)
     if (s[2]) begin
-      logic [15:0] or_w, or_v, or_y, or_u;
-      logic [13:0] or_x, or_xz;
-      or_w = '0; or_v = '0; or_x = '0; or_xz = '0; or_y = '0; or_u = '0;
-      for (int layer = 0; layer < 6; layer++) begin
-        or_w |= w1[layer];
-        or_v |= v1[layer];
-        if (used1[layer]) begin
-          or_x |= x1[layer][13] ? ~x1[layer] : x1[layer];
-          or_y |= y1[layer][15] ? ~y1[layer] : y1[layer];
-        end
-        if (used1[layer] && layer < 3) begin
-          or_xz |= x1[layer][13] ? ~x1[layer] : x1[layer];
-          or_u |= u1[layer][15] ? ~u1[layer] : u1[layer];
-        end
-      end
-      gain_phi <= or_w == '0 ? 5'd0 : 5'(16 - bitlen(40'(or_w)));
-      gain_z   <= or_v == '0 ? 5'd0 : 5'(16 - bitlen(40'(or_v)));
+      gain_phi <= min_code(min_code(min_code(code1[0], code1[1]), min_code(code1[2], code1[3])),
+                           min_code(code1[4], code1[5]));
+      gain_z   <= min_code(min_code(code_z1[0], code_z1[1]), code_z1[2]);
       ex_phi   <= 5'(bitlen(40'(or_x)));
       ey_phi   <= 5'(bitlen(40'(or_y)));
       ex_z     <= 5'(bitlen(40'(or_xz)));
@@ -252,20 +291,21 @@ module fit_engine
   logic signed [15:0] serial_o;
   logic serial_z, serial_on, product_on;
 
+  // The weight word of each stub arrives from the table one cycle after its address
   always_ff @(posedge clk) begin
-    logic [15:0] w;
     logic signed [13:0] x;
     logic signed [15:0] o;
-    w = '0; x = '0; o = '0;
+    logic used;
+    x = '0; o = '0; used = 1'b0;
     for (int j = 0; j < 6; j++)
       if (s[2 + j]) begin
-        w |= w1[j]; x |= x1[j]; o |= y1[j];
+        x |= x1[j]; o |= y1[j]; used |= used1[j];
       end
     for (int j = 0; j < 3; j++)
       if (s[8 + j]) begin
-        w |= v1[j]; x |= x1[j]; o |= u1[j];
+        x |= x1[j]; o |= u1[j]; used |= used1[j];
       end
-    serial_w <= w;
+    serial_w <= !used ? 16'd0 : |s[10:8] ? word_data[31:16] : word_data[15:0];
     serial_x <= x;
     serial_o <= o;
     serial_z <= s[8] | s[9] | s[10];
@@ -274,7 +314,8 @@ module fit_engine
     product_on <= |s[12:4];
   end
 
-  logic [4:0] serial_gain, serial_shift_x, serial_shift_o;
+  logic [3:0] serial_gain;
+  logic [4:0] serial_shift_x, serial_shift_o;
   logic [15:0] serial_cw;
   logic signed [14:0] serial_xs;
   logic signed [16:0] serial_os;
@@ -313,26 +354,45 @@ module fit_engine
   logic signed [35:0] acc1, accy, hold1, holdy;
   logic signed [37:0] acc2, accxy, hold2, holdxy;
 
+  logic [19:0]        next0;
+  logic signed [35:0] next1, nexty;
+  logic signed [37:0] next2, nextxy;
+  assign next0  = acc0 + 20'(term_w);
+  assign next1  = acc1 + 36'(term_a);
+  assign nexty  = accy + 36'(term_wy);
+  assign next2  = acc2 + 38'(mp[2]);
+  assign nextxy = accxy + 38'(mp[3]);
+
+  // Clear each accumulator a cycle before its first stub, in the cycle that
+  // takes the last r-phi sum into the holding registers. The adders then need
+  // no gating of their feedback.
   always_ff @(posedge clk) begin
-    if (|s[14:6]) begin
-      acc0 <= (s[6] || s[12] ? 20'd0 : acc0) + 20'(term_w);
-      acc1 <= (s[6] || s[12] ? 36'sd0 : acc1) + 36'(term_a);
-      accy <= (s[6] || s[12] ? 36'sd0 : accy) + 36'(term_wy);
+    if (s[5] || s[11]) begin
+      acc0 <= '0;
+      acc1 <= '0;
+      accy <= '0;
+    end else if (|s[14:6]) begin
+      acc0 <= next0;
+      acc1 <= next1;
+      accy <= nexty;
     end
-    if (|s[15:7]) begin
-      acc2  <= (s[7] || s[13] ? 38'sd0 : acc2) + 38'(mp[2]);
-      accxy <= (s[7] || s[13] ? 38'sd0 : accxy) + 38'(mp[3]);
+    if (s[6] || s[12]) begin
+      acc2  <= '0;
+      accxy <= '0;
+    end else if (|s[15:7]) begin
+      acc2  <= next2;
+      accxy <= nextxy;
     end
 
-    // keep the r-phi sums for the refit operands
-    if (s[12]) begin
-      hold0 <= acc0;
-      hold1 <= acc1;
-      holdy <= accy;
+    // keep the r-phi sums for the first fit and the refit operands
+    if (s[11]) begin
+      hold0 <= next0;
+      hold1 <= next1;
+      holdy <= nexty;
     end
-    if (s[13]) begin
-      hold2  <= acc2;
-      holdxy <= accxy;
+    if (s[12]) begin
+      hold2  <= next2;
+      holdxy <= nextxy;
     end
   end
 
@@ -347,16 +407,39 @@ module fit_engine
     return top == 3'd0 ? 2'd0 : top[2:1] == 2'd0 ? 2'd1 : 2'd2;
   endfunction
 
+  // Select among the three fixed shifts, because a computed shift amount would
+  // build full barrel shifters
   function automatic norm_t normalize(input logic [19:0] sum0, input logic signed [35:0] sum1,
                                       input logic signed [37:0] sum2, input logic signed [35:0] sumy,
                                       input logic signed [37:0] sumxy, input logic [1:0] ew);
     norm_t n;
+    logic signed [22:0] wide2, widexy;
     // N1 and Ny always fit, because |S1| <= S0 * 2^14 and |Sy| <= S0 * 2^16
-    n.n0  = 18'(sum0 >> ew);
-    n.n1  = 18'(sum1 >>> (5'd14 + 5'(ew)));
-    n.ny  = 18'(sumy >>> (5'd16 + 5'(ew)));
-    n.n2  = sat18(40'(sum2 >>> (5'd15 + 5'(ew))));
-    n.nxy = sat18(40'(sumxy >>> (5'd17 + 5'(ew))));
+    case (ew)
+      2'd0: begin
+        n.n0 = 18'(sum0);
+        n.n1 = 18'(sum1 >>> 14);
+        n.ny = 18'(sumy >>> 16);
+        wide2 = 23'(sum2 >>> 15);
+        widexy = 23'(sumxy >>> 17);
+      end
+      2'd1: begin
+        n.n0 = 18'(sum0 >> 1);
+        n.n1 = 18'(sum1 >>> 15);
+        n.ny = 18'(sumy >>> 17);
+        wide2 = 23'(sum2 >>> 16);
+        widexy = 23'(sumxy >>> 18);
+      end
+      default: begin
+        n.n0 = 18'(sum0 >> 2);
+        n.n1 = 18'(sum1 >>> 16);
+        n.ny = 18'(sumy >>> 18);
+        wide2 = 23'(sum2 >>> 17);
+        widexy = 23'(sumxy >>> 19);
+      end
+    endcase
+    n.n2  = sat18(40'(wide2));
+    n.nxy = sat18(40'(widexy));
     return n;
   endfunction
 
@@ -365,28 +448,12 @@ module fit_engine
 
   logic [1:0] ew_phi;
   always_ff @(posedge clk)
-    if (s[12]) ew_phi <= weight_exponent(acc0[19:17]);
+    if (s[12]) ew_phi <= weight_exponent(hold0[19:17]);
 
-  norm_t norm1;
-  always_ff @(posedge clk)
-    if (s[13]) norm1 <= normalize(hold0, hold1, acc2, holdy, accxy, ew_phi);
-
-  logic signed [36:0] det1, pnum1, qnum1;
-  logic [58:0] dn1_coarse;
-  logic [5:0] top1;
-  logic degenerate1;
-  always_ff @(posedge clk) begin
-    if (s[16]) begin
-      det1  <= 37'(mp[0]) - 37'(mp[1]);
-      pnum1 <= 37'(mp[2]) - 37'(mp[3]);
-    end
-    if (s[17]) begin
-      dn1_coarse  <= coarse_left(det1[34:0]);
-      qnum1       <= 37'(mp[0]) - 37'(mp[1]);
-      top1        <= 6'(bitlen(40'(det1[35:0])) - 1);
-      degenerate1 <= det1 <= 0;
-    end
-  end
+  // The first fit and the refit r-phi plane take their operands from one register,
+  // written at cycles 13 and 32 and read in the two cycles after
+  norm_t norm_phi;
+  logic signed [17:0] slope1, icpt1, slope2, icpt2, slope_z, icpt_z;
 
   // Normalize in two steps, by whole bytes and then by the remaining bits. The
   // byte step finds its own leading byte, so it runs beside the leading-one search.
@@ -421,32 +488,12 @@ module fit_engine
     return sat18(40'(shifted));
   endfunction
 
-  logic [16:0] dn1_next, dn1;
-  coarse_t numer1_coarse;
-  logic signed [17:0] ps1, qs1;
-  logic [16:0] y0_a, y0_b;
-  assign dn1_next = fine_right(dn1_coarse, top1[2:0]);
-
-  always_ff @(posedge clk) begin
-    if (s[18]) begin
-      dn1           <= dn1_next;
-      numer1_coarse <= coarse_right(pnum1, clamp31(8'(top1) + offset_p1));
-    end
-    if (s[19]) begin
-      ps1           <= fine_sat(numer1_coarse);
-      numer1_coarse <= coarse_right(qnum1, clamp31(8'(top1) + offset_q1));
-    end
-    if (s[20]) qs1 <= fine_sat(numer1_coarse);
-  end
+  logic [16:0] y0;
 
   // Newton step terms
   function automatic logic signed [17:0] newton_t(input logic signed [35:0] product);
     return 18'(19'sd131072 - 19'(product >>> 17));
   endfunction
-
-  logic signed [17:0] t_hold;
-  always_ff @(posedge clk)
-    if (s[22]) t_hold <= newton_t(mp[4]);
 
   function automatic logic signed [17:0] round_mid(input logic signed [35:0] product);
     return round_shift(product, 17);
@@ -460,11 +507,6 @@ module fit_engine
     return round_shift(product, 15);
   endfunction
 
-  logic signed [17:0] slope1, icpt1;
-  always_ff @(posedge clk) begin
-    if (s[24]) slope1 <= degenerate1 ? 18'sd0 : round_slope(mp[4]);
-    if (s[25]) icpt1  <= degenerate1 ? 18'sd0 : round_icpt(mp[5]);
-  end
 
   // ------------------------------------------------------------------------
   // Copies for the later stages
@@ -477,34 +519,24 @@ module fit_engine
   logic signed [15:0] phi_cb, phi_cc;
   logic signed [14:0] z_cb, z_cc;
 
-  typedef struct packed {
-    logic [1:0] slot_tag;
-    logic [5:0] order;
-    logic [1:0] sector;
-    logic [1:0] cls;
-    logic       truncated;
-    logic       capped;
-  } meta_t;
-
   meta_t meta_a, meta_b, meta_c;
 
   always_ff @(posedge clk) begin
+    // copy the capture registers before the next candidate overwrites them at cycle 16
     if (s[16]) begin
-      meta_a.slot_tag  <= cand.slot_tag;
-      meta_a.order     <= cand.order;
-      meta_a.sector    <= cand.sector;
-      meta_a.cls       <= cand.cls;
-      meta_a.truncated <= cand.truncated;
-      meta_a.capped    <= cand.capped;
+      meta_a <= meta0;
+      for (int layer = 0; layer < 6; layer++) begin
+        xb[layer] <= x1[layer]; yb[layer] <= y1[layer]; ub[layer] <= u1[layer];
+        bendb[layer] <= bend1[layer];
+      end
+      mtypeb <= mtype1; usedb <= used1; phi_cb <= phi_c1; z_cb <= z_c1;
     end
     if (s[31]) meta_b <= meta_a;
     if (s[46]) meta_c <= meta_b;
     if (s[17]) begin
       for (int layer = 0; layer < 6; layer++) begin
-        xb[layer] <= x1[layer]; yb[layer] <= y1[layer]; ub[layer] <= u1[layer];
-        spb[layer] <= sp1[layer]; szb[layer] <= sz1[layer]; bendb[layer] <= bend1[layer];
+        spb[layer] <= sp1[layer]; szb[layer] <= sz1[layer];
       end
-      mtypeb <= mtype1; usedb <= used1; phi_cb <= phi_c1; z_cb <= z_c1;
       ex_phib <= ex_phi; ey_phib <= ey_phi; ex_zb <= ex_z; ey_zb <= ey_z;
     end
     if (s[27]) begin
@@ -567,12 +599,14 @@ module fit_engine
     .raddr(term_wptr + (walk_z ? 4'd13 : 4'd3)), .rdata(term_late_rd)
   );
 
-  // Walk the removals: keep r-z, drop r-z stubs 0..2, keep r-phi, drop r-phi stubs 0..5
+  // Walk the removals: keep r-z, drop r-z stubs 0..2, keep r-phi, drop r-phi stubs 0..5.
+  // The first fit's operands take the same subtractor and normalizer at cycles 12
+  // and 13, with nothing to subtract.
   terms_t drop_terms;
   logic [1:0] drop_ew_a;
   always_ff @(posedge clk) begin
     logic keep;
-    keep = s[15] | s[19];
+    keep = s[11] | s[15] | s[19];
     drop_terms <= keep ? '0 : terms_t'({term_early_rd[82:34], term_late_rd[71:36],
                                         term_early_rd[33:0], term_late_rd[35:0]});
     drop_ew_a  <= |s[18:15] ? weight_exponent(acc0[19:17]) : ew_phi;
@@ -586,10 +620,10 @@ module fit_engine
     z = |s[19:16];
     drop_diff.s0  <= (z ? acc0 : hold0) - 20'(drop_terms.w);
     drop_diff.s1  <= (z ? acc1 : hold1) - 36'(drop_terms.a);
-    drop_diff.s2  <= (z ? acc2 : hold2) - 38'(drop_terms.axx);
+    drop_diff.s2  <= (s[12] ? next2 : z ? acc2 : hold2) - 38'(drop_terms.axx);
     drop_diff.sy  <= (z ? accy : holdy) - 36'(drop_terms.wy);
-    drop_diff.sxy <= (z ? accxy : holdxy) - 38'(drop_terms.axy);
-    drop_ew_b     <= drop_ew_a;
+    drop_diff.sxy <= (s[12] ? nextxy : z ? accxy : holdxy) - 38'(drop_terms.axy);
+    drop_ew_b     <= s[12] ? weight_exponent(hold0[19:17]) : drop_ew_a;
   end
 
   // Store the refit operands of every removal and of none at fixed entries. The
@@ -640,8 +674,12 @@ module fit_engine
   logic [2:0]  win_low;
   logic [17:0] best_low;
   logic [17:0] worst_mag;
-  logic        removed, removed_z, refused;
+  logic        removed, refused;
   logic [5:0]  final_mask;
+  logic        inner_low;
+  logic [2:0]  over_low;
+  assign inner_low = 2'(usedb[0]) + 2'(usedb[1]) + 2'(usedb[2]) < 2'd3;
+
   always_ff @(posedge clk) begin
     if (s[30]) begin
       logic above_01, above_02, above_12;
@@ -654,9 +692,13 @@ module fit_engine
       win[2] = usedb[2] && !(usedb[0] && !above_02) && !(usedb[1] && !above_12);
       win_low  <= win;
       best_low <= win[0] ? qmag[0] : win[1] ? qmag[1] : qmag[2];
+
+      // Compare the inner magnitudes with the removal threshold a cycle ahead,
+      // so the address of the r-phi operands needs only a select in the next cycle
+      for (int i = 0; i < 3; i++) over_low[i] <= qmag[i] >= remove_threshold;
     end
     if (s[31]) begin
-      logic above_34, above_35, above_45, any_low;
+      logic above_34, above_35, above_45, any_low, best_over;
       logic [5:3] beat, over;
       logic [5:0] win;
       above_34 = qmag[4] > qmag[3];
@@ -671,37 +713,35 @@ module fit_engine
       win[4] = usedb[4] && beat[4] && !(usedb[3] && !above_34) && !(usedb[5] && above_45);
       win[5] = usedb[5] && beat[5] && !(usedb[3] && !above_35) && !(usedb[4] && !above_45);
       win[2:0] = |win[5:3] ? 3'b000 : win_low;
+      best_over = |(win_low & over_low);
       win_px <= win;
-      win_over <= win & {over, {3{best_low >= remove_threshold}}};
+      win_over <= win & {over, {3{best_over}}};
+
+      // Register the address of the r-phi operands here, because the memory read
+      // is the tail of the decision path
+      read_entry <= 4'd4;
+      for (int i = 0; i < 3; i++)
+        if (win_low[i] && over_low[i] && !inner_low) read_entry <= 4'(5 + i);
+      if (|win[5:3]) begin
+        read_entry <= 4'd4;
+        for (int i = 3; i < 6; i++) if (win[i] && over[i]) read_entry <= 4'(5 + i);
+      end
     end
     if (s[32]) begin
       logic [17:0] value;
-      logic inner_count_low, refuse, take;
+      logic refuse, take;
       value = '0;
       for (int i = 0; i < 6; i++)
         if (win_px[i]) value |= qmag[i];
-      inner_count_low = 2'(usedb[0]) + 2'(usedb[1]) + 2'(usedb[2]) < 2'd3;
-      refuse = |win_px[2:0] && inner_count_low;
+      refuse = |win_px[2:0] && inner_low;
       take = |win_over && !refuse;
       worst_mag  <= value;
       refused    <= refuse;
       removed    <= take;
-      removed_z  <= take && |win_px[2:0];
       final_mask <= usedb & ~(take ? win_px : 6'd0);
+      read_entry <= 4'd0;
+      for (int i = 0; i < 3; i++) if (take && win_px[i]) read_entry <= 4'(1 + i);
     end
-  end
-
-  // Address the stored refit operands of the worst stub, or of no removal
-  always_comb begin
-    logic inner_count_low, take;
-    inner_count_low = 2'(usedb[0]) + 2'(usedb[1]) + 2'(usedb[2]) < 2'd3;
-    take = |win_over && !(|win_px[2:0] && inner_count_low);
-    read_entry = '0;
-    if (s[32]) begin
-      if (!take) read_entry = 4'd4;
-      for (int i = 0; i < 6; i++) if (take && win_px[i]) read_entry |= 4'(5 + i);
-    end else
-      for (int i = 0; i < 3; i++) if (removed_z && win_px[i]) read_entry |= 4'(1 + i);
   end
 
   // ------------------------------------------------------------------------
@@ -766,34 +806,35 @@ module fit_engine
   // ------------------------------------------------------------------------
   // Read the refit operands of the final layers, r-phi first
 
-  norm_t refit_phi, refit_z;
+  norm_t refit_z;
   always_ff @(posedge clk) begin
-    if (s[32]) refit_phi <= norm2_rd;
+    if (s[13]) norm_phi <= drop_operands_now;
+    if (s[32]) norm_phi <= norm2_rd;
     if (s[33]) refit_z <= norm2_rd;
   end
 
   // ------------------------------------------------------------------------
-  // Refit solve, r-z one cycle behind r-phi on the same logic
+  // Solve path of all three fits: the first fit from cycle 16, the refit r-phi plane
+  // from cycle 35 and the r-z plane from 36. They pass every stage at distinct phases
+  // of the 16-cycle grid, so no stage is claimed twice.
 
   logic signed [36:0] det2, pnum2, qnum2;
   logic [5:0] top2;
-  logic degenerate2_phi, degenerate2_z;
+  logic degenerate1, degenerate2_phi, degenerate2_z;
   logic [7:0] offset_p2, offset_q2;
 
   always_ff @(posedge clk) begin
-    if (s[35]) det2 <= 37'(mp[4]) - 37'(mp[5]);
-    if (s[36]) begin
-      det2  <= 37'(mp[7]) - 37'(mp[8]);
-      pnum2 <= 37'(mp[4]) - 37'(mp[5]);
-      qnum2 <= 37'(mp[6]) - 37'(mp[9]);
+    if (s[16] || s[35] || s[36])
+      det2 <= s[36] ? 37'(mp[7]) - 37'(mp[8]) : 37'(mp[0]) - 37'(mp[1]);
+    if (s[17] || s[36] || s[37]) begin
+      pnum2 <= s[37] ? 37'(mp[7]) - 37'(mp[8]) : 37'(mp[0]) - 37'(mp[1]);
+      qnum2 <= s[37] ? 37'(mp[9]) - 37'(mp[10]) : 37'(mp[2]) - 37'(mp[3]);
+      top2  <= 6'(bitlen(40'(det2[35:0])) - 1);
     end
-    if (s[37]) begin
-      pnum2 <= 37'(mp[7]) - 37'(mp[8]);
-      qnum2 <= 37'(mp[9]) - 37'(mp[10]);
-    end
-    if (s[36] || s[37]) top2 <= 6'(bitlen(40'(det2[35:0])) - 1);
+    if (s[17]) degenerate1 <= det2 <= 0;
     if (s[36]) degenerate2_phi <= det2 <= 0;
     if (s[37]) degenerate2_z <= det2 <= 0;
+    if (s[17]) begin offset_p2 <= offset_p1; offset_q2 <= offset_q1; end
     if (s[36]) begin offset_p2 <= offset_p_phi; offset_q2 <= offset_q_phi; end
     if (s[37]) begin offset_p2 <= offset_p_z; offset_q2 <= offset_q_z; end
   end
@@ -809,23 +850,24 @@ module fit_engine
   always_ff @(posedge clk) begin
     dn2_early <= dn2_next;
     dn2 <= dn2_early;
-    if (s[36] || s[37]) dn2_coarse <= coarse_left(det2[34:0]);
-    if (s[37] || s[38]) begin
+    if (s[17] || s[36] || s[37]) dn2_coarse <= coarse_left(det2[34:0]);
+    if (s[18] || s[37] || s[38]) begin
       pnum2_coarse <= coarse_right(pnum2, clamp31(8'(top2) + offset_p2));
       qnum2_coarse <= coarse_right(qnum2, clamp31(8'(top2) + offset_q2));
     end
-    if (s[38] || s[39]) begin
+    if (s[19] || s[38] || s[39]) begin
       ps2 <= fine_sat(pnum2_coarse);
       qs2 <= fine_sat(qnum2_coarse);
     end
   end
 
-  fit_recip_rom u_recip (
-    .clk, .addr_a(dn1_next[15:6]), .addr_b(dn2_next[15:6]), .data_a(y0_a), .data_b(y0_b)
-  );
+  fit_recip_rom u_recip (.clk, .addr(dn2_next[15:6]), .data(y0));
 
-  logic signed [17:0] slope2, icpt2, slope_z, icpt_z;
   always_ff @(posedge clk) begin
+    if (s[24]) begin
+      slope1 <= degenerate1 ? 18'sd0 : round_slope(mp[7]);
+      icpt1  <= degenerate1 ? 18'sd0 : round_icpt(mp[8]);
+    end
     if (s[43]) begin
       slope2 <= degenerate2_phi ? 18'sd0 : round_slope(mp[7]);
       icpt2  <= degenerate2_phi ? 18'sd0 : round_icpt(mp[8]);
@@ -843,12 +885,11 @@ module fit_engine
   // the r-z stubs in lanes 1 to 3. Each lane's offset is formed a cycle ahead.
   logic signed [19:0] offset2 [5];
   always_ff @(posedge clk) begin
+    if (s[45] || s[46]) offset2[0] <= offset_ordinate(s[46] ? yc[5] : yc[0], icpt2);
     if (s[45])
-      for (int k = 0; k < 5; k++) offset2[k] <= offset_ordinate(yc[k], icpt2);
-    if (s[46]) begin
-      offset2[0] <= offset_ordinate(yc[5], icpt2);
+      for (int k = 1; k < 5; k++) offset2[k] <= offset_ordinate(yc[k], icpt2);
+    if (s[46])
       for (int k = 0; k < 3; k++) offset2[1 + k] <= offset_ordinate(uc[k], icpt_z);
-    end
   end
 
   logic signed [17:0] res2 [5], q2 [5];
@@ -867,31 +908,38 @@ module fit_engine
       removed_hold <= removed; refused_hold <= refused;
     end
 
-  logic [21:0] chi_a, chi_b;
-  logic [22:0] chi_phi, chi_z;
+  // A square at or above 2^19 saturates its feature alone, so only its low bits
+  // enter the sums and a flag marks the overflow. Squares of removed layers are
+  // zero, because their operands are not enabled.
+  logic [20:0] chi_a, chi_b;
+  logic [21:0] chi_phi, chi_z;
+  logic        over_a, over_b, over_phi, over_z;
   logic [14:0] f_rphi, f_rz, f_bend_hold;
   logic [14:0] chi_ge;
   logic [3:0]  chi_code;
 
-  function automatic logic [21:0] masked_square(input logic keep, input logic signed [35:0] square);
-    return keep ? 22'(clip_square(square)) : 22'd0;
+  function automatic logic [20:0] low(input logic [18:0] square_low);
+    return 21'(square_low);
   endfunction
+
 
   always_ff @(posedge clk) begin
     if (s[50]) begin
-      chi_a <= masked_square(final_hold[0], mp[7]) + masked_square(final_hold[1], mp[8])
-             + masked_square(final_hold[2], mp[9]);
-      chi_b <= masked_square(final_hold[3], mp[10]) + masked_square(final_hold[4], mp[11]);
+      chi_a  <= low(mp[7][18:0]) + low(mp[8][18:0]) + low(mp[9][18:0]);
+      chi_b  <= low(mp[10][18:0]) + low(mp[11][18:0]);
+      over_a <= (|mp[7][35:19]) | (|mp[8][35:19]) | (|mp[9][35:19]);
+      over_b <= (|mp[10][35:19]) | (|mp[11][35:19]);
       f_bend_hold <= f_bend;
     end
     if (s[51]) begin
-      chi_phi <= 23'(chi_a) + 23'(chi_b) + 23'(masked_square(final_hold[5], mp[7]));
-      chi_z   <= 23'(masked_square(final_hold[0], mp[8])) + 23'(masked_square(final_hold[1], mp[9]))
-               + 23'(masked_square(final_hold[2], mp[10]));
+      chi_phi  <= 22'(chi_a) + 22'(chi_b) + 22'(low(mp[7][18:0]));
+      chi_z    <= 22'(low(mp[8][18:0])) + 22'(low(mp[9][18:0])) + 22'(low(mp[10][18:0]));
+      over_phi <= over_a | over_b | (|mp[7][35:19]);
+      over_z   <= (|mp[8][35:19]) | (|mp[9][35:19]) | (|mp[10][35:19]);
     end
     if (s[52]) begin
-      f_rphi <= feature_of(chi_phi);
-      f_rz   <= feature_of(chi_z);
+      f_rphi <= over_phi ? 15'd32767 : feature_of(23'(chi_phi));
+      f_rz   <= over_z ? 15'd32767 : feature_of(23'(chi_z));
     end
     if (s[53]) begin
       logic [15:0] partial;
@@ -966,8 +1014,8 @@ module fit_engine
   // ------------------------------------------------------------------------
   // Multiplier operands, selected by the stage of the candidate in the window
 
-  // Candidates at least 16 cycles apart never select two sources of one
-  // multiplier at once, so the sources are ORed rather than prioritized.
+  // Steps that share a multiplier have distinct phases, so no two sources of one
+  // multiplier are selected at once and the sources are ORed rather than prioritized.
   always_ff @(posedge clk) begin
     logic signed [17:0] a [12];
     logic signed [17:0] b [12];
@@ -982,15 +1030,16 @@ module fit_engine
       a[2] |= a_short; b[2] |= 18'(xs_pipe);
       a[3] |= a_short; b[3] |= 18'(os_pipe);
     end
-    if (s[14]) begin
-      a[0] |= norm1.n0; b[0] |= norm1.n2;
-      a[1] |= norm1.n1; b[1] |= norm1.n1;
-      a[2] |= norm1.n0; b[2] |= norm1.nxy;
-      a[3] |= norm1.n1; b[3] |= norm1.ny;
+    // first fit and refit r-phi determinant and numerators
+    if (s[14] || s[33]) begin
+      a[0] |= norm_phi.n0; b[0] |= norm_phi.n2;
+      a[1] |= norm_phi.n1; b[1] |= norm_phi.n1;
     end
-    if (s[15]) begin
-      a[0] |= norm1.n2; b[0] |= norm1.ny;
-      a[1] |= norm1.n1; b[1] |= norm1.nxy;
+    if (s[15] || s[34]) begin
+      a[0] |= norm_phi.n0; b[0] |= norm_phi.nxy;
+      a[1] |= norm_phi.n1; b[1] |= norm_phi.ny;
+      a[2] |= norm_phi.n2; b[2] |= norm_phi.ny;
+      a[3] |= norm_phi.n1; b[3] |= norm_phi.nxy;
     end
 
     // first fit tail, first residuals, bend, refit r-phi determinant
@@ -1000,28 +1049,11 @@ module fit_engine
       if (s[29] || s[30]) begin a[4 + k] |= bend_op[k]; b[4 + k] |= rinv1; end
       if (s[31] || s[32]) begin a[4 + k] |= db_op[k]; b[4 + k] |= db_op[k]; end
     end
-    if (s[20]) begin
-      a[4] |= 18'(dn1); b[4] |= 18'(y0_a);
-      a[5] |= ps1;      b[5] |= 18'(y0_a);
-    end
-    if (s[21]) begin a[6] |= qs1; b[6] |= 18'(y0_a); end
-    if (s[22]) begin a[4] |= round_mid(mp[5]); b[4] |= newton_t(mp[4]); end
-    if (s[23]) begin a[5] |= round_mid(mp[6]); b[5] |= t_hold; end
-    if (s[33]) begin
-      a[4] |= refit_phi.n0; b[4] |= refit_phi.n2;
-      a[5] |= refit_phi.n1; b[5] |= refit_phi.n1;
-    end
-    if (s[34]) begin
-      a[4] |= refit_phi.n0; b[4] |= refit_phi.nxy;
-      a[5] |= refit_phi.n1; b[5] |= refit_phi.ny;
-      a[6] |= refit_phi.n2; b[6] |= refit_phi.ny;
-    end
 
     // refit r-z determinant, both refit reciprocals, refit residuals
     if (s[34]) begin
       a[7] |= refit_z.n0;   b[7] |= refit_z.n2;
       a[8] |= refit_z.n1;   b[8] |= refit_z.n1;
-      a[9] |= refit_phi.n1; b[9] |= refit_phi.nxy;
     end
     if (s[35]) begin
       a[7]  |= refit_z.n0; b[7]  |= refit_z.nxy;
@@ -1029,12 +1061,12 @@ module fit_engine
       a[9]  |= refit_z.n2; b[9]  |= refit_z.ny;
       a[10] |= refit_z.n1; b[10] |= refit_z.nxy;
     end
-    if (s[39] || s[40]) begin
-      a[7] |= 18'(dn2); b[7] |= 18'(y0_b);
-      a[8] |= ps2;      b[8] |= 18'(y0_b);
-      a[9] |= qs2;      b[9] |= 18'(y0_b);
+    if (s[20] || s[39] || s[40]) begin
+      a[7] |= 18'(dn2); b[7] |= 18'(y0);
+      a[8] |= ps2;      b[8] |= 18'(y0);
+      a[9] |= qs2;      b[9] |= 18'(y0);
     end
-    if (s[41] || s[42]) begin
+    if (s[22] || s[41] || s[42]) begin
       a[7] |= round_mid(mp[8]); b[7] |= newton_t(mp[7]);
       a[8] |= round_mid(mp[9]); b[8] |= newton_t(mp[7]);
     end
@@ -1050,11 +1082,18 @@ module fit_engine
       a[7] |= res2[0]; b[7] |= 18'(spc[5]);
       for (int k = 0; k < 3; k++) begin a[8 + k] |= res2[1 + k]; b[8 + k] |= 18'(szc[k]); end
     end
-    if (s[48])
-      for (int k = 0; k < 5; k++) begin a[7 + k] |= q2[k]; b[7 + k] |= q2[k]; end
+    for (int k = 0; k < 5; k++)
+      if (s[48]) begin
+        if (final_hold[k]) a[7 + k] |= q2[k];
+        b[7 + k] |= q2[k];
+      end
     if (s[49]) begin
-      a[7] |= q2[0]; b[7] |= q2[0];
-      for (int k = 0; k < 3; k++) begin a[8 + k] |= q2[1 + k]; b[8 + k] |= q2[1 + k]; end
+      if (final_hold[5]) a[7] |= q2[0];
+      b[7] |= q2[0];
+      for (int k = 0; k < 3; k++) begin
+        if (final_hold[k]) a[8 + k] |= q2[1 + k];
+        b[8 + k] |= q2[1 + k];
+      end
     end
   
     for (int k = 0; k < 12; k++) begin

@@ -2,10 +2,8 @@
 
 module fit_recip_rom (
   input  logic        clk,
-  input  logic [9:0]  addr_a,
-  input  logic [9:0]  addr_b,
-  output logic [16:0] data_a,
-  output logic [16:0] data_b
+  input  logic [9:0]  addr,
+  output logic [16:0] data
 );
 
   // Hold 2^33 over the midpoint of each interval of the 17-bit mantissa, rounded
@@ -21,12 +19,10 @@ module fit_recip_rom (
     for (int i = 0; i < 1024; i++) rom[i] = recip(i);
 
   // Register the data once more, because the block RAM output is slow
-  logic [16:0] read_a, read_b;
+  logic [16:0] read;
   always_ff @(posedge clk) begin
-    read_a <= rom[addr_a];
-    read_b <= rom[addr_b];
-    data_a <= read_a;
-    data_b <= read_b;
+    read <= rom[addr];
+    data <= read;
   end
 
 endmodule

@@ -144,10 +144,25 @@ def random_writes(rng):
     return writes
 
 
-def write_config(out, name, writes, cases, rng, min_gap):
+LATENCY = F.LATENCY
+GRID = 16
+
+
+def draw_gap(rng):
+    """Spacing of the contract: a multiple of 16, or a re-phasing gap of 56 or more."""
+    draw = rng.random()
+    if draw < 0.5:
+        return GRID
+    if draw < 0.85:
+        return GRID * rng.randint(2, 5)
+    return rng.randint(LATENCY, 100)
+
+
+def write_config(out, name, writes, cases, rng, gaps=None):
     tables = F.Tables()
     for address, word in writes:
         tables.write(address, word)
+    gaps = gaps or {}
     path = os.path.join(out, name)
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "tables.hex"), "w") as f:
@@ -156,17 +171,23 @@ def write_config(out, name, writes, cases, rng, min_gap):
     with open(os.path.join(path, "cands.hex"), "w") as fc, \
             open(os.path.join(path, "expect.hex"), "w") as fe, \
             open(os.path.join(path, "names.txt"), "w") as fn:
-        for label, cand in cases:
-            draw = rng.random()
-            gap = min_gap if draw < 0.4 else min_gap + 1 if draw < 0.6 else \
-                rng.randint(min_gap, max(40, min_gap))
+        for number, (label, cand) in enumerate(cases):
+            gap = gaps.get(number, draw_gap(rng))
             result = F.fit(cand, tables)
             fc.write(f"{gap:02x}{F.pack_cand(cand):087x}\n")
             fe.write(f"{F.pack_result(result):052x}\n")
-            fn.write(label + "\n")
+            fn.write(f"{label}, gap {gap}\n")
     with open(os.path.join(path, "counts.txt"), "w") as f:
         f.write(f"{len(writes)} {len(cases)}\n")
     print(f"fit vectors: {name}: {len(writes)} table writes, {len(cases)} candidates")
+
+
+# Directed spacing at the start of the default set: back to back on the grid, a
+# re-phasing gap off the grid, the grid again at the new phase, the shortest re-phasing gap
+DIRECTED_GAPS = {1: 16, 2: 16, 3: 16, 4: 57, 5: 16, 6: 16, 7: 56, 8: 16, 9: 63, 10: 32}
+
+# A gap of 20 breaks the contract, and the engine's spacing assertion must report it
+BROKEN_GAPS = {1: 16, 2: 16, 3: 20}
 
 
 def main():
@@ -178,9 +199,12 @@ def main():
     rng = random.Random(args.seed)
 
     cases = directed(rng) + realistic(rng, args.count) + garbage(rng, args.count // 4)
-    write_config(args.out, "default", F.default_writes(), cases, rng, 16)
+    write_config(args.out, "default", F.default_writes(), cases, rng, DIRECTED_GAPS)
     cases = realistic(rng, args.count // 2) + garbage(rng, args.count // 2)
-    write_config(args.out, "random_tables", random_writes(rng), cases, rng, 16)
+    write_config(args.out, "random_tables", random_writes(rng), cases, rng)
+    cases = realistic(rng, 8)
+    write_config(args.out, "broken_spacing", F.default_writes(), cases, rng,
+                 {**BROKEN_GAPS, **{n: GRID for n in range(4, 8)}})
 
 
 if __name__ == "__main__":

@@ -54,6 +54,21 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
     grep -q '^checks done' "$build/sim_$config.log" || \
       echo "FAIL simulation $config did not finish" | tee -a "$log"
   done
+  for config in default random_tables; do
+    if grep -q 'breaks the issue grid' "$build/sim_$config.log"; then
+      echo "FAIL spacing assertion fired on $config" | tee -a "$log"
+    fi
+  done
+
+  # Break the spacing rule once, which the engine's assertion must report
+  echo "fit: spacing assertion"
+  "$build/obj/Vtb_fit_engine" +vectors="$build/vectors/broken_spacing" > "$build/sim_broken.log" 2>&1
+  if grep -q 'breaks the issue grid' "$build/sim_broken.log"; then
+    grep -m1 'breaks the issue grid' "$build/sim_broken.log"
+    echo "PASS spacing assertion fires on broken_spacing" | tee -a "$log"
+  else
+    echo "FAIL spacing assertion silent on broken_spacing" | tee -a "$log"
+  fi
 else
   tail -20 "$build/build.log"
   echo "FAIL verilator build" | tee -a "$log"
