@@ -165,21 +165,22 @@ Resources
 One scorer, synthesized alone with ``synth_ecp5`` and placed out of context
 at 120 MHz (``runs/ooc-scorer-area.md``), uses the following. The eight-way
 feature multiplexers of levels 0 to 3 take 1,920 of the LUT4, four per bit
-on 32 comparators, with the two upper select levels placed on PFUMX and
-L6MUX21 by hand. Each distributed memory of level 4 is four TRELLIS_DPR16X4,
+on 32 comparators, mapped by hand to LUT4, PFUMX and L6MUX21 cells that are
+all kept, so that synthesis does not merge equal cells across feature bits
+that are equal in the image. Each distributed memory of level 4 is four TRELLIS_DPR16X4,
 and nextpnr places every TRELLIS_DPR16X4 in six LUT positions.
 
 ================ ======= ==================================================
 Resource         Count   Use
 ================ ======= ==================================================
-LUT4             2,513   feature multiplexers, address and write decode,
+LUT4             2,514   feature multiplexers, address and write decode,
                          leaf selection and sum
 CCU2C            295     40 comparators, leaf sum and accumulator
-PFUMX            1,061   upper levels of the feature multiplexers
+PFUMX            1,062   upper levels of the feature multiplexers
 L6MUX21          523     top level of the feature multiplexers
 TRELLIS_DPR16X4  32      level 4 feature memories, four per lane
 DP16KD           24      node and leaf memories, three per lane
-TRELLIS_COMB     3,469   after packing
+TRELLIS_COMB     3,486   after packing
 TRELLIS_FF       2,029   feature copies, node registers, track fields
 ================ ======= ==================================================
 

@@ -159,20 +159,23 @@ module feature_mux (
 );
 
 `ifdef SYNTHESIS
-  // Place the upper two select levels on the slice multiplexers by hand,
-  // because abc9 maps an eight-way multiplexer to about six LUT4 per bit
-  // instead of four.
+  // Map the eight-way multiplexer by hand, four LUT4 and three slice
+  // multiplexers per bit, because abc9 takes about six LUT4. Every cell is
+  // kept, because synthesis merges equal cells across bits where features
+  // have equal bits, and a shared LUT or PFUMX cannot be packed.
   for (genvar b = 0; b < 15; b++) begin : g_bit
     logic [3:0] pair;
     logic [1:0] quad;
 
     for (genvar i = 0; i < 4; i++) begin : g_pair
-      assign pair[i] = index[0] ? feat[2*i+1][b] : feat[2*i][b];
+      (* keep *) LUT4 #(.INIT(16'hCACA)) pick (
+        .A(feat[2*i][b]), .B(feat[2*i+1][b]), .C(index[0]), .D(1'b0), .Z(pair[i])
+      );
     end
 
-    PFUMX low  (.ALUT(pair[1]), .BLUT(pair[0]), .C0(index[1]), .Z(quad[0]));
-    PFUMX high (.ALUT(pair[3]), .BLUT(pair[2]), .C0(index[1]), .Z(quad[1]));
-    L6MUX21 top (.D1(quad[1]), .D0(quad[0]), .SD(index[2]), .Z(value[b]));
+    (* keep *) PFUMX low  (.ALUT(pair[1]), .BLUT(pair[0]), .C0(index[1]), .Z(quad[0]));
+    (* keep *) PFUMX high (.ALUT(pair[3]), .BLUT(pair[2]), .C0(index[1]), .Z(quad[1]));
+    (* keep *) L6MUX21 top (.D1(quad[1]), .D0(quad[0]), .SD(index[2]), .Z(value[b]));
   end
 `else
   assign value = feat[index];
@@ -181,6 +184,18 @@ module feature_mux (
 endmodule
 
 `ifdef SYNTHESIS
+(* blackbox *)
+module LUT4 #(
+  parameter [15:0] INIT = 16'h0000
+) (
+  input  A,
+  input  B,
+  input  C,
+  input  D,
+  output Z
+);
+endmodule
+
 (* blackbox *)
 module PFUMX (
   input  ALUT,

@@ -101,3 +101,32 @@ value throughout.
 The scorer was not placed with the rest of the image, so the fan-out of the
 shared feature registers and of the stream across lanes that sit along the
 block RAM rows is not yet timed there.
+
+## Packing in the image, and the fix
+
+The first pack of the whole image with this scorer failed:
+
+```
+ERROR: L6MUX21 'scorer[1].engine.g_lane[3].lane.g_select[3].select.g_bit[14].top' has D1 driven
+by cell other than a SLICE OFX0 but not a LUT7 mux ('...g_bit[13].low_BLUT_LUT4_Z.OFX')
+```
+
+In the image several feature bits are equal or constant (sign extension, zero fields), so
+synthesis merged equal PFUMX cells across bits, and one PFUMX then fed two L6MUX21, which no
+slice can hold. Out of context every feature bit is a separate port, so the unit run could
+not show it. A scorer with the plain multiplexer packed, but took 4,508 TRELLIS_COMB and
+reached 115.17, 122.59 and 117.91 MHz.
+
+The multiplexer is now mapped by hand down to its LUT4 cells (INIT 16'hCACA, a two-way
+select on input C), and every LUT4, PFUMX and L6MUX21 of it carries `keep`, so nothing is
+merged. Checks run on this version:
+
+| Check | Result |
+| --- | --- |
+| synthesized `feature_mux` against `feat[index]`, 20,000 random inputs, yosys cell models, Icarus | 0 errors |
+| the same with INIT 16'hACAC planted | 19,998 errors |
+| pack of the scorer behind a wrapper that ties feature bits equal or constant | packs; the committed hand-placed version aborts nextpnr on the same wrapper |
+| `tb/unit/scorer/run.sh` | 7 passed, 0 failed |
+| out of context at 120 MHz, seeds 1, 2, 3 | 3,486 TRELLIS_COMB, 2,029 FF, 134.03, 128.47 and 133.42 MHz |
+
+The wrapper and the netlist comparison were run by hand outside the repository.
