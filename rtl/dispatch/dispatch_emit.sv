@@ -105,26 +105,39 @@ module dispatch_emit
 
   assign rt_raddr = s1_ri;
 
+  // Take the round table fields apart, because Icarus takes no variable index after a member
+  logic [3:0]      rt_work, rt_exists;
+  logic [3:0][6:0] rt_base, rt_obase;
+  logic [3:0][4:0] rt_s1;
+  logic [3:0][5:0] rt_seeds;
+
+  assign rt_work   = rt_rdata.work;
+  assign rt_exists = rt_rdata.exists;
+  assign rt_base   = rt_rdata.base_inner;
+  assign rt_obase  = rt_rdata.outer_base;
+  assign rt_s1     = rt_rdata.s1;
+  assign rt_seeds  = rt_rdata.seeds;
+
   always_comb begin
     logic [3:0] above;
     p_pos = s1_pos;
     if (s1_fresh)
-      p_pos = rt_rdata.work[0] ? 2'd0 : rt_rdata.work[1] ? 2'd1 : rt_rdata.work[2] ? 2'd2 : 2'd3;
-    for (int j = 0; j < 4; j++) above[j] = rt_rdata.work[j] && 2'(j) > p_pos;
+      p_pos = rt_work[0] ? 2'd0 : rt_work[1] ? 2'd1 : rt_work[2] ? 2'd2 : 2'd3;
+    for (int j = 0; j < 4; j++) above[j] = rt_work[j] && 2'(j) > p_pos;
     p_next_in_round = |above;
     p_next_pos      = above[0] ? 2'd0 : above[1] ? 2'd1 : above[2] ? 2'd2 : 2'd3;
     p_last          = s1_closed && s1_ri == s1_desc.last_ri && p_pos == s1_desc.last_pos;
     p_order         = rt_rdata.order_base;
     for (int j = 0; j < 3; j++)
-      if (2'(j) < p_pos && rt_rdata.exists[j]) p_order = p_order + 6'd1;
-    p_base          = rt_rdata.base_inner[p_pos];
-    p_obase         = rt_rdata.outer_base[p_pos];
+      if (2'(j) < p_pos && rt_exists[j]) p_order = p_order + 6'd1;
+    p_base          = rt_base[p_pos];
+    p_obase         = rt_obase[p_pos];
 
     // Seed range counted over the passing seeds only
-    p_seeds      = rt_rdata.seeds[p_pos];
+    p_seeds      = rt_seeds[p_pos];
     p_first_seed = s1_first ? s1_desc.first_seed : 6'd0;
     p_seed_end   = p_last ? s1_desc.last_seed_end : p_seeds;
-    p_last_g1    = p_seed_end - 6'd1 < 6'(rt_rdata.s1[p_pos]);
+    p_last_g1    = p_seed_end - 6'd1 < 6'(rt_s1[p_pos]);
     p_cut        = p_last && s1_desc.cut;
     p_partial    = p_cut && s1_desc.cut_tests != 5'd0;
     p_last_part  = p_cut || p_seed_end == p_seeds;

@@ -60,7 +60,7 @@ module dispatch_filter
   assign arrive.r      = stub_r;
   assign arrive.z      = stub_z;
   assign arrive.limit  = z0_max * stub_r;
-  assign arrive_index  = stub_counts[stub_layer][1:0];
+  assign arrive_index  = 2'(stub_counts[stub_layer]);
 
   // Stub store, split by index parity so that a lane reads both stubs of a group at once
   fstub_t even_store [8];
@@ -83,6 +83,7 @@ module dispatch_filter
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
+      group_t [3:0] groups;
       logic [1:0] near, far;
       logic [2:0] near_count, far_count;
       logic [1:0] near_groups, far_groups;
@@ -95,20 +96,21 @@ module dispatch_filter
       layer_groups[l] = 3'(near_groups) + 3'(far_groups);
       for (int g = 0; g < 4; g++) begin
         logic [2:0] stubs;
-        logic       half;
+        group_t     entry;
         if (2'(g) < near_groups) begin
-          layer_group[l][g].layer = near;
-          half  = 1'(g);
-          stubs = near_count;
+          entry.layer = near;
+          entry.half  = 1'(g);
+          stubs       = near_count;
         end else begin
-          layer_group[l][g].layer = far;
-          half  = 1'(2'(g) - near_groups);
-          stubs = far_count;
+          entry.layer = far;
+          entry.half  = 1'(2'(g) - near_groups);
+          stubs       = far_count;
         end
-        layer_group[l][g].slot = slot_next;
-        layer_group[l][g].half = half;
-        layer_group[l][g].both = stubs > {1'b0, half, 1'b1};
+        entry.slot = slot_next;
+        entry.both = stubs > {1'b0, entry.half, 1'b1};
+        groups[g]  = entry;
       end
+      layer_group[l] = groups;
     end
     arrive_group  = layer_group[stub_layer];
     arrive_groups = layer_groups[stub_layer];
@@ -116,7 +118,7 @@ module dispatch_filter
 
   // Waiting stubs and their groups. At most six groups and two stubs wait, so a stub that has
   // to wait takes the slot that the stub two places before it has left.
-  group_t     queue [QUEUE];
+  group_t [QUEUE-1:0] queue;
   logic [2:0] queue_count;
   fstub_t     slot_stub [2];
   logic [1:0] slot_layer [2];
@@ -159,7 +161,7 @@ module dispatch_filter
   assign kept = queue_count - 3'(taken);
   assign rest = stub_we ? arrive_groups - arrive_taken : 3'd0;
 
-  group_t padded [QUEUE + 7];
+  group_t [QUEUE+6:0] padded;
 
   always_comb begin
     for (int p = 0; p < QUEUE + 7; p++) padded[p] = '0;

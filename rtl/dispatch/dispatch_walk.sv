@@ -137,16 +137,18 @@ module dispatch_walk
     logic [5:0]  order;
     order = f_obase;
     for (int j = 0; j < 4; j++) begin
-      dc[j].work   = d_work[j];
-      dc[j].n      = 5'(dir_rdata[j].ab) + 5'(dir_rdata[j].c);
-      dc[j].s1     = dir_rdata[j].p1;
-      dc[j].s2     = dir_rdata[j].p2;
-      dc[j].t1     = dir_rdata[j].n - 5'(dir_rdata[j].ab);
-      dc[j].t2     = dir_rdata[j].n - 5'(dir_rdata[j].ab) - 5'(dir_rdata[j].c);
-      dc[j].tests1 = 9'(mul(6'(dir_rdata[j].p1), dc[j].t1));
-      dc[j].tests  = dir_rdata[j].charge - 10'(dir_rdata[j].ab) - 10'(dir_rdata[j].c);
-      dc[j].q      = d_q[j];
-      dc[j].order  = order;
+      wcand_t entry;
+      entry.work   = d_work[j];
+      entry.n      = 5'(dir_rdata[j].ab) + 5'(dir_rdata[j].c);
+      entry.s1     = dir_rdata[j].p1;
+      entry.s2     = dir_rdata[j].p2;
+      entry.t1     = dir_rdata[j].n - 5'(dir_rdata[j].ab);
+      entry.t2     = dir_rdata[j].n - 5'(dir_rdata[j].ab) - 5'(dir_rdata[j].c);
+      entry.tests1 = 9'(mul(6'(dir_rdata[j].p1), entry.t1));
+      entry.tests  = dir_rdata[j].charge - 10'(dir_rdata[j].ab) - 10'(dir_rdata[j].c);
+      entry.q      = d_q[j];
+      entry.order  = order;
+      dc[j]        = entry;
       if (d_exists[j]) order = order + 6'd1;
     end
     d_has_work = |d_work;
@@ -175,6 +177,8 @@ module dispatch_walk
   assign dir_raddr = {(mode == W_IDLE) ? tag : tag_r, present_r};
 
   always_ff @(posedge clk) begin
+    logic [3:0][4:0] round_s1;
+    logic [3:0][5:0] round_seeds;
     rt_we <= 1'b0;
     if (start) begin
       tag_r   <= tag;
@@ -214,9 +218,11 @@ module dispatch_walk
       rt_wdata.base_inner  <= f_base;
       rt_wdata.outer_base  <= f_out;
       for (int j = 0; j < 4; j++) begin
-        rt_wdata.s1[j]    <= dc[j].s1;
-        rt_wdata.seeds[j] <= 6'(dc[j].s1) + dc[j].s2;
+        round_s1[j]    = dc[j].s1;
+        round_seeds[j] = 6'(dc[j].s1) + dc[j].s2;
       end
+      rt_wdata.s1          <= round_s1;
+      rt_wdata.seeds       <= round_seeds;
     end
 
     if (!busy && !start) look_valid <= 1'b0;
@@ -563,11 +569,12 @@ module dispatch_walk
               sw_maxend = b_end;
               sw_maxeng = eng[2:0];
             end
-            mode_n = b_has_g ? W_B : W_A;
             if (b_has_g) begin
+              mode_n = W_B;
               kpos_n = 3'(b_g);
               hr_n   = FULL - 14'(b_rc) + $signed({2'b00, cr[bf_pos].q});
             end else begin
+              mode_n   = W_A;
               step_pop = 1'b1;
               kpos_n   = '0;
               hr_n     = FULL - 14'(b_rc) + $signed({2'b00, cr[bf_pos].q})
@@ -725,15 +732,6 @@ module dispatch_walk
 
       // Work of the current engine
       if (g1.en) begin
-        if (!desc[eng[2:0]].valid) begin
-          desc[eng[2:0]].valid       <= 1'b1;
-          desc[eng[2:0]].first_ri    <= cr_ri;
-          desc[eng[2:0]].first_pos   <= g1.first_pos;
-          desc[eng[2:0]].first_seed  <= g1.first_seed;
-          desc[eng[2:0]].first_tests <= g1.first_tests;
-          desc[eng[2:0]].first_split <= g1.first_split;
-          desc[eng[2:0]].first_sid   <= g1.first_sid;
-        end
         lg_ri        <= cr_ri;
         lg_pos       <= g1.last_pos;
         lg_seed_end  <= g1.last_seed_end;
@@ -745,40 +743,12 @@ module dispatch_walk
       end
 
       // Close the current engine
-      if (do_close && eng < 4'd8) begin
-        closed[eng[2:0]] <= 1'b1;
-        if (g1.en) begin
-          desc[eng[2:0]].last_ri       <= cr_ri;
-          desc[eng[2:0]].last_pos      <= g1.last_pos;
-          desc[eng[2:0]].last_seed_end <= g1.last_seed_end;
-          desc[eng[2:0]].last_tests    <= g1.last_tests;
-          desc[eng[2:0]].last_split    <= g1.last_split;
-          desc[eng[2:0]].last_sid      <= g1.last_sid;
-          desc[eng[2:0]].cut           <= g1.cut;
-          desc[eng[2:0]].cut_tests     <= g1.cut_tests;
-        end else begin
-          desc[eng[2:0]].last_ri       <= lg_ri;
-          desc[eng[2:0]].last_pos      <= lg_pos;
-          desc[eng[2:0]].last_seed_end <= lg_seed_end;
-          desc[eng[2:0]].last_tests    <= lg_tests;
-          desc[eng[2:0]].last_split    <= lg_split;
-          desc[eng[2:0]].last_sid      <= lg_sid;
-          desc[eng[2:0]].cut           <= lg_cut;
-          desc[eng[2:0]].cut_tests     <= lg_cut_tests;
-        end
-      end
+      if (do_close && eng < 4'd8) closed[eng[2:0]] <= 1'b1;
 
       // Move to the next engine
       if (do_advance) begin
         eng <= eng + 4'd1;
         if (g2.en) begin
-          desc[3'(eng + 4'd1)].valid       <= 1'b1;
-          desc[3'(eng + 4'd1)].first_ri    <= cr_ri;
-          desc[3'(eng + 4'd1)].first_pos   <= g2.first_pos;
-          desc[3'(eng + 4'd1)].first_seed  <= g2.first_seed;
-          desc[3'(eng + 4'd1)].first_tests <= g2.first_tests;
-          desc[3'(eng + 4'd1)].first_split <= g2.first_split;
-          desc[3'(eng + 4'd1)].first_sid   <= g2.first_sid;
           lg_ri        <= cr_ri;
           lg_pos       <= g2.last_pos;
           lg_seed_end  <= g2.last_seed_end;
@@ -788,6 +758,54 @@ module dispatch_walk
           lg_cut       <= 1'b0;
           lg_cut_tests <= '0;
         end
+      end
+
+      // Update every engine's entry: the current engine takes its first and last work, the next
+      // one its first work. Each entry is written whole, because Icarus takes no member write
+      // after a variable index.
+      for (int e = 0; e < 8; e++) begin
+        desc_t entry;
+        entry = desc[e];
+        if (g1.en && eng[2:0] == 3'(e) && !entry.valid) begin
+          entry.valid       = 1'b1;
+          entry.first_ri    = cr_ri;
+          entry.first_pos   = g1.first_pos;
+          entry.first_seed  = g1.first_seed;
+          entry.first_tests = g1.first_tests;
+          entry.first_split = g1.first_split;
+          entry.first_sid   = g1.first_sid;
+        end
+        if (do_close && eng < 4'd8 && eng[2:0] == 3'(e)) begin
+          if (g1.en) begin
+            entry.last_ri       = cr_ri;
+            entry.last_pos      = g1.last_pos;
+            entry.last_seed_end = g1.last_seed_end;
+            entry.last_tests    = g1.last_tests;
+            entry.last_split    = g1.last_split;
+            entry.last_sid      = g1.last_sid;
+            entry.cut           = g1.cut;
+            entry.cut_tests     = g1.cut_tests;
+          end else begin
+            entry.last_ri       = lg_ri;
+            entry.last_pos      = lg_pos;
+            entry.last_seed_end = lg_seed_end;
+            entry.last_tests    = lg_tests;
+            entry.last_split    = lg_split;
+            entry.last_sid      = lg_sid;
+            entry.cut           = lg_cut;
+            entry.cut_tests     = lg_cut_tests;
+          end
+        end
+        if (do_advance && g2.en && 3'(eng + 4'd1) == 3'(e)) begin
+          entry.valid       = 1'b1;
+          entry.first_ri    = cr_ri;
+          entry.first_pos   = g2.first_pos;
+          entry.first_seed  = g2.first_seed;
+          entry.first_tests = g2.first_tests;
+          entry.first_split = g2.first_split;
+          entry.first_sid   = g2.first_sid;
+        end
+        desc[e] <= entry;
       end
 
       // Split candidate complete

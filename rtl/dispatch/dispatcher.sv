@@ -184,9 +184,9 @@ module dispatcher
   logic [3:0][3:0] snap_ncand, snap_nwork, snap_ncapped;
   logic [3:0][6:0] snap_dropped;
 
-  always_ff @(posedge clk) begin
-    if (slot_pos == 7'(T_CLOSE - 1))
-      for (int k = 0; k < 4; k++) begin
+  for (genvar k = 0; k < 4; k++) begin : g_snap
+    always_ff @(posedge clk) begin
+      if (slot_pos == 7'(T_CLOSE - 1)) begin
         snap_present[k] <= st_done[k][close_tag] && st_event[k][close_tag] == slot_event;
         snap_ok[k]      <= st_ok[k][close_tag];
         snap_capped[k]  <= st_capped[k][close_tag];
@@ -195,7 +195,8 @@ module dispatcher
         snap_dropped[k] <= st_dropped[k][close_tag];
         snap_ncapped[k] <= st_ncapped[k][close_tag];
       end
-    if (rst) snap_present <= '0;
+      if (rst) snap_present[k] <= 1'b0;
+    end
   end
 
   always_comb begin
@@ -258,15 +259,23 @@ module dispatcher
   logic            go_parity;
   logic [5:0]      go_work;
 
+  logic [3:0][3:0] go_nseed;
+  logic [3:0]      go_busy;
+
+  for (genvar k = 0; k < 4; k++) begin : g_go
+    assign go_nseed[k] = st_nseed[k][go_tag];
+    assign go_busy[k]  = st_busy[k][go_tag];
+  end
+
   always_comb begin
     go_work = '0;
     for (int k = 0; k < 4; k++)
-      if (go_valid[k]) go_work = go_work + 6'(st_nseed[k][go_tag]);
+      if (go_valid[k]) go_work = go_work + 6'(go_nseed[k]);
   end
 
   always_comb begin
     go_idle = 1'b1;
-    for (int k = 0; k < 4; k++) if (st_busy[k][go_tag]) go_idle = 1'b0;
+    for (int k = 0; k < 4; k++) if (go_busy[k]) go_idle = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -386,7 +395,7 @@ module dispatcher
     store_hold = '0;
     for (int p = 0; p < 2; p++)
       if (ev_active[p]) store_hold[ev_tag[p]] = 1'b1;
-    for (int k = 0; k < 4; k++) store_we[k] = mem_we[k] && !store_hold[mem_addr[k][8:7]];
+    for (int k = 0; k < 4; k++) store_we[k] = mem_we[k] && !store_hold[2'(mem_addr[k] >> 7)];
   end
 
   dispatch_store #(.COPIES(2)) u_store (

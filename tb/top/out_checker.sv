@@ -248,8 +248,7 @@ module out_checker #(
     bit     link_ok [2];
     string  result [2];
     bit     timing_ok;
-    string  tail_ok = "";
-    string  tail_fail = ", FAIL";
+    string  tail;
     pass = 1'b1;
     if (slot >= num_slots) begin
       $display("FAIL slot %0d: no expectation", slot);
@@ -359,9 +358,13 @@ module out_checker #(
     pass = link_ok[0] && link_ok[1] && timing_ok;
     if (!pass) slots_failed++;
     for (int j = 0; j < 2; j++) if (!link_ok[j]) result[j] = "MISMATCH";
+
+    // Pick the tail with an if, because Icarus returns an empty string from a string ternary
+    tail = "";
+    if (!pass) tail = ", FAIL";
     if (verbose || !pass)
       $display("slot %0d event %0d: link 0 %s, link 1 %s, E - trailer %0.2f cycles%s",
-               slot, event_num[slot], result[0], result[1], latency, pass ? tail_ok : tail_fail);
+               slot, event_num[slot], result[0], result[1], latency, tail);
   endtask
 
 endmodule

@@ -220,3 +220,81 @@ task automatic check_reset_access();
     $display("reset access: table writes refused during the processing reset, accepted from the first cycle after it");
 endtask
 `endif
+
+`ifndef FF_TB_MOCK
+// Unknown outputs once the board reset has ended and both PLLs have locked. The check arms when
+// the base reset synchronizers have released, because the DDR output models have no GSR and hold
+// X until their first edge. The SRAM data bus is checked by its drive enables and the bits that
+// are driven, MDIO through the testbench pull-up, because the design never drives it.
+bit  pins_armed = 1'b0;
+bit  pins_unknown = 1'b0;
+real pins_armed_time = -1.0;
+
+wire [35:0]  sram_dq_hold   = dut.sram.io.dq_hold;
+wire [35:0]  sram_dq_driven = sram_dq_hold | sram_dq;
+wire [132:0] pin_bits = {tx_clk, tx_data, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, mdio, phy_reset_n,
+                         sram_clk, sram_cke_n, sram_ce_n, sram_adv_ld_n, sram_we_n, sram_oe_n, sram_bw_n,
+                         sram_zz, sram_a, led, sram_dq_hold, sram_dq_driven};
+
+always @(rst_n or dut.dist_locked or dut.osc_locked or dut.proc_base_rst or dut.tx_base_rst or
+         dut.mac_rst or dut.sram_rst)
+  if (rst_n !== 1'b1 || dut.dist_locked !== 1'b1 || dut.osc_locked !== 1'b1) begin
+    pins_armed = 1'b0;
+  end else if (!pins_armed && dut.proc_base_rst === 1'b0 && dut.tx_base_rst === 1'b0 &&
+               dut.mac_rst === 1'b0 && dut.sram_rst === 1'b0) begin
+    pins_armed = 1'b1;
+    pins_armed_time = $realtime;
+    $display("pins: out of reset with both PLLs locked at %0.3f us, unknown outputs checked from here",
+             $realtime / 1.0e6);
+  end
+
+// Name of the first unknown bit of a pin group, empty if every bit is known
+function automatic string pin_name(input string name, input logic [35:0] value, input int width);
+  for (int i = 0; i < width; i++)
+    if ($isunknown(value[i])) begin
+      if (width == 1) return name;
+      return $sformatf("%0s[%0d]", name, i);
+    end
+  return "";
+endfunction
+
+function automatic string unknown_pin();
+  string name;
+  name = pin_name("tx_clk", 36'(tx_clk), 2);
+  if (name == "") name = pin_name("tx_data", 36'(tx_data), 10);
+  if (name == "") name = pin_name("rgmii_txc", 36'(rgmii_txc), 1);
+  if (name == "") name = pin_name("rgmii_tx_ctl", 36'(rgmii_tx_ctl), 1);
+  if (name == "") name = pin_name("rgmii_txd", 36'(rgmii_txd), 4);
+  if (name == "") name = pin_name("mdc", 36'(mdc), 1);
+  if (name == "") name = pin_name("mdio", 36'(mdio), 1);
+  if (name == "") name = pin_name("phy_reset_n", 36'(phy_reset_n), 1);
+  if (name == "") name = pin_name("sram_clk", 36'(sram_clk), 1);
+  if (name == "") name = pin_name("sram_cke_n", 36'(sram_cke_n), 1);
+  if (name == "") name = pin_name("sram_ce_n", 36'(sram_ce_n), 1);
+  if (name == "") name = pin_name("sram_adv_ld_n", 36'(sram_adv_ld_n), 1);
+  if (name == "") name = pin_name("sram_we_n", 36'(sram_we_n), 1);
+  if (name == "") name = pin_name("sram_oe_n", 36'(sram_oe_n), 1);
+  if (name == "") name = pin_name("sram_bw_n", 36'(sram_bw_n), 4);
+  if (name == "") name = pin_name("sram_zz", 36'(sram_zz), 1);
+  if (name == "") name = pin_name("sram_a", 36'(sram_a), 21);
+  if (name == "") name = pin_name("led", 36'(led), 8);
+  if (name == "") name = pin_name("sram_dq drive enable", sram_dq_hold, 36);
+  if (name == "") name = pin_name("sram_dq", sram_dq_driven, 36);
+  return name;
+endfunction
+
+// Report the first unknown pin only, the ones after it are usually its consequence
+always @(pin_bits or pins_armed)
+  if (pins_armed && !pins_unknown && $isunknown(pin_bits)) begin
+    pins_unknown = 1'b1;
+    fail($sformatf("pins: %0s is unknown at %0.3f us, %0.3f us after the reset ended", unknown_pin(),
+                   $realtime / 1.0e6, ($realtime - pins_armed_time) / 1.0e6));
+    if ($test$plusargs("stop_at_unknown")) finish_case();
+  end
+
+task automatic report_pins();
+  if (pins_armed_time < 0.0) fail("pins: the board reset never ended with both PLLs locked");
+  else if (!pins_unknown)
+    $display("pins: no output unknown from %0.3f us to the end", pins_armed_time / 1.0e6);
+endtask
+`endif

@@ -31,6 +31,7 @@ module tb_top;
   wire         rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
   wire  [3:0]  rgmii_txd;
   wire         mdio;
+  pullup (mdio);
   wire         sram_clk, sram_cke_n, sram_ce_n, sram_adv_ld_n, sram_we_n, sram_oe_n, sram_zz;
   wire  [3:0]  sram_bw_n;
   wire  [20:0] sram_a;
@@ -944,6 +945,7 @@ module tb_top;
 `endif
       wait_until(t + 604.0 * TX_PERIOD);
       frames.check_slot(s, t, pass);
+      $fflush;
 `ifndef FF_TB_MOCK
       check_fill_margin(s);
 `endif
@@ -974,6 +976,9 @@ module tb_top;
 
   task automatic finish_case();
     string dump_dir;
+`ifndef FF_TB_MOCK
+    report_pins();
+`endif
     if ($value$plusargs("dump=%s", dump_dir)) begin
       frames.dump(dump_dir);
       $display("received frames written to %0s/got0.hex and got1.hex", dump_dir);

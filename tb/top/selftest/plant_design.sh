@@ -66,5 +66,17 @@ expect align_lag "FAIL align: link 0 trailer position" "$WORK/crc.log"
 FF_BUILD="$WORK/build" FF_TB_ARGS="+quiet" sh "$WORK/tree/tb/top/run.sh" proc_reset > "$WORK/reset.log" 2>&1
 expect reset_access "FAIL reset access: write decided while the units were in reset was accepted" "$WORK/reset.log"
 
+# An output register without reset, which only the four-state run shows
+mkdir -p "$WORK/tree_x"
+cp -r models tests tb rtl "$WORK/tree_x/"
+sed -i "/^      phy_release <= 1'b0;\$/d" "$WORK/tree_x/rtl/top/host_mac.sv"
+if cmp -s rtl/top/host_mac.sv "$WORK/tree_x/rtl/top/host_mac.sv"; then
+  echo "plant: the reset fault did not apply, the source line has changed"
+  failed=$((failed + 1))
+fi
+FF_BUILD="$WORK/build_x" FF_SIM=icarus FF_TB_ARGS="+quiet +stop_at_unknown" sh "$WORK/tree_x/tb/top/run.sh" average \
+  > "$WORK/unknown_pin.log" 2>&1
+expect unknown_pin "FAIL pins: phy_reset_n is unknown" "$WORK/unknown_pin.log"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
