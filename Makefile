@@ -13,7 +13,7 @@ LPF     := constraints/ff_top.lpf
 UNITS   := $(sort $(patsubst tb/unit/%/run.sh,%,$(wildcard tb/unit/*/run.sh)))
 CACHED  := $(PYTHON) flow/cached.py
 
-.PHONY: test test-lint test-models test-pins test-unit test-sim test-pack lint model-test unit sim synth pack pins mutants pnr pnr-seeds ooc results model efficiency clean
+.PHONY: coverage netlist-sim test test-lint test-models test-pins test-unit test-sim test-pack lint model-test unit sim synth pack pins mutants pnr pnr-seeds ooc results model efficiency clean
 
 CHECK   := sh flow/check.sh
 
@@ -95,6 +95,14 @@ ooc:
 	  sh flow/ooc.sh $$unit 120 $(BUILD)/ooc/$$unit "1 2 3" $(RTL) || true; \
 	done
 
+# Line coverage of the RTL by the top-level cases and the unit benches
+coverage:
+	sh flow/coverage.sh $(BUILD)/coverage
+
+# Smoke test of the synthesized netlist, with its own synthesis for the host ports
+netlist-sim:
+	sh flow/netlist_sim.sh --synth $(BUILD)/netlist-sim
+
 efficiency:
 	$(PYTHON) -m models.ff.efficiency --events 10000 --out $(BUILD)/efficiency
 
@@ -102,7 +110,7 @@ model:
 	sh models/murphi/run.sh $(BUILD)/murphi
 
 # Every result from committed files
-results: test pnr-seeds ooc efficiency model
+results: test pnr-seeds ooc efficiency model coverage netlist-sim
 
 clean:
 	rm -rf $(BUILD)/*

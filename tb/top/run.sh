@@ -32,6 +32,7 @@ else
     echo "build: $file replaced by its committed version"
   done
 fi
+DESIGN=${FF_TB_DESIGN:-$DESIGN}
 SOURCES="tb/top/tb_pkg.sv $DESIGN $TB"
 DEFINES=${DEFINES:-}
 for file in $SOURCES tb/top/registers.svh tb/top/probes.svh; do
@@ -43,7 +44,7 @@ for file in $SOURCES tb/top/registers.svh tb/top/probes.svh; do
 done
 
 # Build once per source state
-STAMP=$( (echo "$SIM ${FF_TB_DUT:-rtl} ${FF_TB_STUBS:-}"; cat $SOURCES tb/top/registers.svh tb/top/probes.svh) | sha256sum | cut -c1-16)
+STAMP=$( (echo "$SIM ${FF_TB_DUT:-rtl} ${FF_TB_STUBS:-} ${FF_VERILATOR_FLAGS:-}"; cat $SOURCES tb/top/registers.svh tb/top/probes.svh) | sha256sum | cut -c1-16)
 BIN="$WORK/$SIM-${FF_TB_DUT:-rtl}${FF_TB_STUBS:+-stubs}"
 if [ ! -f "$BIN.stamp" ] || [ "$(cat "$BIN.stamp")" != "$STAMP" ]; then
   echo "build: $SIM, $(echo $SOURCES | wc -w) files"
@@ -52,7 +53,7 @@ if [ ! -f "$BIN.stamp" ] || [ "$(cat "$BIN.stamp")" != "$STAMP" ]; then
     iverilog -g2012 -DFF_SIM_HOST $(echo $DEFINES | sed 's/+define+/-D/g') -Itb/top -Itb/sim/ecp5 -s tb_top -o "$BIN.vvp" $SOURCES \
       > "$BIN.log" 2>&1
   else
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN ${FF_VERILATOR_FLAGS:-} \
       +define+FF_SIM_HOST $DEFINES -Itb/top -Itb/sim/ecp5 --top-module tb_top -Mdir "$BIN.obj" \
       -o tb_top $SOURCES > "$BIN.log" 2>&1
   fi
