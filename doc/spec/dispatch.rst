@@ -350,13 +350,15 @@ it. The merge handles only these records, and the stubs themselves are read
 from the stub store at the fit issue.
 
 Each engine's results come in the order of its parts, so a part record FIFO
-per engine (32 entries of part address, split identity and end charge) tells
-the merge which part a result belongs to. The merge takes the event parity
-from the part address. Every result is also written into a ring of its engine
-at the position of its part record (32 entries of 63 bits: order, sector,
-index, class, capped, layer mask and stub indices). A survivor names its
-winning part by engine and position, and the issue reads the winner's result
-from the ring. An entry is overwritten only after 32 more results of its
+per engine tells the merge which part a result belongs to. It keeps 32 entries
+of 4 bits: the event parity (the top bit of the part address) and the split
+identity, which is 7 for a whole candidate. Every result is also written into
+a ring of its engine at the position of its part record (32 entries of 63
+bits: order, sector, index, class, capped, layer mask and stub indices). A
+survivor names its winning part by engine and position, and the issue reads
+the winner's result from the ring. Each ring is built as two halves of 16
+entries, and the ring output is picked by AND-OR with one decoded select of
+engine and half. An entry is overwritten only after 32 more results of its
 engine. An engine returns at most 22 results per event, and at most 6 of the
 next event arrive before cycle 204, so every survivor is issued or dropped
 before its winner's entry is reused.
@@ -371,6 +373,15 @@ taken in engine order, so the parts may arrive in any order. Parts of one
 candidate that arrive in the same cycle are compared with each other first.
 When the last-finishing part arrives, every part has arrived and the winner is
 known.
+
+At most one part of a candidate wins in a cycle, so the winner is merged into
+the candidate's entry by AND-OR, and the merged entry also gives the survivor
+and the first stub indices in the same cycle. Split candidate *t* lies on
+engine *t* and above, because every split before it closed an engine. Engine
+*e* therefore looks up only the entries 0 to *e*, and the RTL asserts in
+simulation that no split part arrives from a lower engine. The last-finishing
+engine of each split candidate, which the walk gives, is kept one-hot for each
+event parity, so a result is checked against it with a single bit.
 
 Stub store
 ~~~~~~~~~~
@@ -501,7 +512,9 @@ of the logic is the walk, the emitter, the four seed filters and the split
 merge. Results that give their stubs by bank index removed the payload memory,
 its drains and the holding registers (3,734 flip-flops and 2 block RAMs net),
 but only about 900 LUT4, because the result rings, the store reads and the
-split merge remain.
+split merge remain. With the current merge the dispatcher takes 31,173 LUT
+sites and the merge alone 8,083 (``runs/ooc-dispatch-merge-area.md``). The
+result rings take 256 of the dispatcher's distributed memories.
 
 =================== ===============================================
 Block RAM           Use

@@ -26,9 +26,11 @@ module dispatch_merge
   input  logic [1:0]            cut_valid,
   input  logic [1:0][5:0]       cut_order,
 
-  // parts handed to the engines
+  // parts handed to the engines, of which only the parity and split identity are kept
   input  logic [7:0]            prec_push,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  prec_t                 prec_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // last-finishing engine of each split candidate, for the walking event
   input  logic                  split_we,
@@ -79,6 +81,14 @@ module dispatch_merge
     logic [4:0] pos;
   } part_ref_t;
 
+  // Part record as kept, with split identity 7 for a whole candidate
+  typedef struct packed {
+    logic       parity;
+    logic [2:0] sid;
+  } part_tag_t;
+
+  localparam logic [2:0] WHOLE = 3'd7;
+
   // Event state per parity
   logic [1:0]      ev_active;
   logic [1:0][7:0] ev_base;
@@ -89,12 +99,12 @@ module dispatch_merge
   logic [1:0][7:0]      ev_first;    // the event has a survivor in the engine FIFO
   logic [1:0][7:0][4:0] ev_start;    // FIFO position of its first one
 
-  // Split table: last-finishing engine per parity, best part so far for the arriving event
-  logic [1:0][6:0][2:0] sp_final;
+  // Split table: last-finishing engine per parity (one-hot), best part so far for the arriving
+  // event
+  logic [1:0][6:0][7:0] sp_final;
   logic [6:0]           sp_valid;
   logic [6:0][1:0]      sp_cls;
-  logic [6:0][2:0]      sp_eng;
-  logic [6:0][4:0]      sp_pos;
+  part_ref_t [6:0]      sp_ref;
   logic [6:0][1:0][6:0] sp_first;    // stub indices of layers 0 and 3
 
   // ---------------------------------------------------------------------------------------------
@@ -102,72 +112,124 @@ module dispatch_merge
   // in its ring until 32 more results of its engine have arrived, which is after the issue
   // window of its event, so survivors refer to their winning part by its position.
 
-  logic [7:0][4:0] prec_wp, prec_rp;
-  prec_t [7:0]     rec;
-  kept_t [7:0]     own, ring_data;
-  // Every ring reads the same position, so the engine field is not used here
-  /* verilator lint_off UNUSEDSIGNAL */
-  part_ref_t       ring_ref;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0][4:0]      prec_wp, prec_rp;
+  part_tag_t [7:0]      rec;
+  kept_t [7:0]          own;
+  kept_t [7:0][1:0]     ring_data;
+  logic [3:0]           ring_pos;
 
+  // Keep each ring as two halves of 16 so that the engine and the half are selected together
   for (genvar e = 0; e < 8; e++) begin : g_prec
-    prec_t mem [32];
-    kept_t ring [32];
+    part_tag_t mem [32];
+    kept_t     ring_low [16];
+    kept_t     ring_high [16];
 
     always_ff @(posedge clk) begin
-      if (prec_push[e]) mem[prec_wp[e]] <= prec_data;
-      if (result_valid[e]) ring[prec_rp[e]] <= own[e];
+      if (prec_push[e])
+        mem[prec_wp[e]] <= {prec_data.addr[7], prec_data.split ? prec_data.sid : WHOLE};
+      if (result_valid[e] && !prec_rp[e][4]) ring_low[prec_rp[e][3:0]] <= own[e];
+      if (result_valid[e] && prec_rp[e][4]) ring_high[prec_rp[e][3:0]] <= own[e];
     end
 
-    assign rec[e]       = mem[prec_rp[e]];
-    assign own[e]       = {result[e].order, result[e].sector, result[e].index, result[e].cls,
-                           result[e].capped, result[e].mask, result[e].stub_index};
-    assign ring_data[e] = ring[ring_ref.pos];
+    assign rec[e]          = mem[prec_rp[e]];
+    assign own[e]          = {result[e].order, result[e].sector, result[e].index, result[e].cls,
+                              result[e].capped, result[e].mask, result[e].stub_index};
+    assign ring_data[e][0] = ring_low[ring_pos];
+    assign ring_data[e][1] = ring_high[ring_pos];
   end
 
   // ---------------------------------------------------------------------------------------------
   // Arrivals of this cycle. Parts of a split candidate keep the best part so far: the highest
   // class, and the lowest engine among equals. When the last-finishing part arrives, all have.
+  // Split candidate t lies on engine t and above, because every split before it closed an
+  // engine, so engine e looks only at the table entries up to e.
 
-  logic            par;
-  logic [7:0]      arrive_final, surv;
-  part_ref_t [7:0] win_ref;
-  logic [7:0]      sp_arr, gwin, beat;
-  logic [7:0]      best_valid;
-  logic [7:0][1:0] best_cls;
-  logic [7:0][2:0] best_eng;
-  logic [7:0][7:0] same;             // both parts of one split candidate
+  logic                 par;
+  logic [7:0]           split, arrive_final, surv;
+  logic [7:0][2:0]      sid;
+  part_ref_t [7:0]      win_ref;
+  logic [7:0]           sp_arr, gwin, beat;
+  logic [6:0][7:0]      beat_sel;    // engine whose part beats the table entry
+  logic [6:0]           beaten;
+  logic [6:0][1:0]      beat_cls;
+  part_ref_t [6:0]      beat_ref;
+  logic [6:0][1:0][6:0] beat_first;
+  logic [6:0]           arrived, new_valid;
+  part_ref_t [6:0]      new_ref;
+  logic [6:0][1:0][6:0] new_first;
 
   always_comb begin
     par = 1'b0;
-    for (int e = 0; e < 8; e++) if (result_valid[e]) par = rec[e].addr[7];
+    for (int e = 0; e < 8; e++) if (result_valid[e]) par = rec[e].parity;
 
     for (int e = 0; e < 8; e++) begin
-      sp_arr[e] = result_valid[e] && rec[e].split && result[e].cls != CLASS_NONE;
-      for (int g = 0; g < 8; g++)
-        same[e][g] = rec[e].split && rec[g].split && rec[g].sid == rec[e].sid;
+      sid[e]    = rec[e].sid;
+      split[e]  = rec[e].sid != WHOLE;
+      sp_arr[e] = result_valid[e] && split[e] && result[e].cls != CLASS_NONE;
     end
 
+    // Compare the parts of one candidate that arrive together, then the best so far
     for (int e = 0; e < 8; e++) begin
+      logic       old_valid;
+      logic [1:0] old_cls;
+      logic [2:0] old_eng;
       gwin[e] = sp_arr[e];
       for (int g = 0; g < 8; g++)
-        if (g != e && sp_arr[g] && rec[g].sid == rec[e].sid
+        if (g != e && sp_arr[g] && sid[g] == sid[e]
             && (result[g].cls > result[e].cls || (result[g].cls == result[e].cls && g < e)))
           gwin[e] = 1'b0;
-      best_valid[e] = sp_valid[rec[e].sid];
-      best_cls[e]   = sp_cls[rec[e].sid];
-      best_eng[e]   = sp_eng[rec[e].sid];
-      beat[e]       = gwin[e] && (!best_valid[e] || result[e].cls > best_cls[e]
-                                  || (result[e].cls == best_cls[e] && 3'(e) < best_eng[e]));
+      old_valid = 1'b0;
+      old_cls   = '0;
+      old_eng   = '0;
+      for (int t = 0; t < 7; t++)
+        if (t <= e && sid[e] == 3'(t)) begin
+          old_valid = sp_valid[t];
+          old_cls   = sp_cls[t];
+          old_eng   = sp_ref[t].eng;
+        end
+      beat[e] = gwin[e] && (!old_valid || result[e].cls > old_cls
+                            || (result[e].cls == old_cls && 3'(e) < old_eng));
+    end
+
+    // Merge each candidate's winner of this cycle into its entry, at most one per candidate. An
+    // entry is valid after this cycle if it was or if a part of its candidate arrives, which keeps
+    // the compares off the path to the survivor flags.
+    for (int t = 0; t < 7; t++) begin
+      arrived[t] = 1'b0;
+      for (int e = t; e < 8; e++) arrived[t] |= sp_arr[e] && sid[e] == 3'(t);
+      beat_sel[t]   = '0;
+      beat_cls[t]   = '0;
+      beat_ref[t]   = '0;
+      beat_first[t] = '0;
+      for (int e = t; e < 8; e++)
+        if (beat[e] && sid[e] == 3'(t)) begin
+          beat_sel[t][e] = 1'b1;
+          beat_cls[t]   |= result[e].cls;
+          beat_ref[t]   |= {3'(e), prec_rp[e]};
+          beat_first[t] |= {result[e].stub_index[3], result[e].stub_index[0]};
+        end
+      beaten[t]    = beat_sel[t] != 8'd0;
+      new_valid[t] = arrived[t] || sp_valid[t];
+      new_ref[t]   = beaten[t] ? beat_ref[t] : sp_ref[t];
+      new_first[t] = beaten[t] ? beat_first[t] : sp_first[t];
     end
 
     for (int e = 0; e < 8; e++) begin
-      arrive_final[e] = result_valid[e] && (!rec[e].split || sp_final[par][rec[e].sid] == 3'(e));
-      if (rec[e].split) begin
-        surv[e]    = arrive_final[e] && (best_valid[e] || (beat & same[e]) != 8'd0);
-        win_ref[e] = {best_eng[e], sp_pos[rec[e].sid]};
-        for (int g = 0; g < 8; g++)
-          if (beat[g] && same[e][g]) win_ref[e] = {3'(g), prec_rp[g]};
+      logic      final_hit, found;
+      part_ref_t found_ref;
+      final_hit = 1'b0;
+      found     = 1'b0;
+      found_ref = '0;
+      for (int t = 0; t < 7; t++)
+        if (t <= e && sid[e] == 3'(t)) begin
+          final_hit = sp_final[par][t][e];
+          found     = new_valid[t];
+          found_ref = new_ref[t];
+        end
+      arrive_final[e] = result_valid[e] && (!split[e] || final_hit);
+      if (split[e]) begin
+        surv[e]    = arrive_final[e] && found;
+        win_ref[e] = found_ref;
       end else begin
         surv[e]    = arrive_final[e] && result[e].cls != CLASS_NONE;
         win_ref[e] = {3'(e), prec_rp[e]};
@@ -254,28 +316,24 @@ module dispatch_merge
   end
 
   // Stub indices of layers 0 and 3 for the first read. A survivor taken on arrival may have a
-  // winner that is not in its ring yet, so they come by AND-OR from the winning result or the
-  // split table, which also keeps the path from the results short.
+  // winner that is not in its ring yet, so they come by AND-OR from the arriving result or the
+  // merged split entry, which also keeps the path from the results short.
   logic [1:0][6:0] first_index, arrive_index;
-  logic [7:0]      from_part, from_table;
-  logic [7:0][6:0] sid_hot;
+  kept_t           ring_out;
 
   always_comb begin
-    for (int e = 0; e < 8; e++) sid_hot[e] = 7'd1 << rec[e].sid;
-    for (int g = 0; g < 8; g++) begin
-      from_part[g]  = (first[g] && !rec[g].split) || (beat[g] && (first & same[g]) != 8'd0);
-      from_table[g] = first[g] && rec[g].split && (beat & same[g]) == 8'd0;
+    arrive_index = '0;
+    for (int g = 0; g < 8; g++)
+      if (first[g] && !split[g])
+        arrive_index |= {result[g].stub_index[3], result[g].stub_index[0]};
+    for (int t = 0; t < 7; t++) begin
+      logic hit;
+      hit = 1'b0;
+      for (int g = t; g < 8; g++) hit |= first[g] && sid[g] == 3'(t);
+      if (hit) arrive_index |= new_first[t];
     end
-    for (int c = 0; c < 2; c++) begin
-      arrive_index[c] = '0;
-      for (int g = 0; g < 8; g++)
-        arrive_index[c] |= {7{from_part[g]}} & result[g].stub_index[3 * c];
-      for (int t = 0; t < 7; t++)
-        for (int e = 0; e < 8; e++)
-          arrive_index[c] |= {7{from_table[e] && sid_hot[e][t]}} & sp_first[t][c];
-      first_index[c] = cur_valid ? ring_data[fin_head[cur_eng].eng].stub_index[3 * c]
-                                 : arrive_index[c];
-    end
+    for (int c = 0; c < 2; c++)
+      first_index[c] = cur_valid ? ring_out.stub_index[3 * c] : arrive_index[c];
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -284,35 +342,59 @@ module dispatch_merge
   // for every survivor, when a winner that has just arrived is there too.
 
   logic       read1, read2;          // second and third read of the survivor taken before
-  part_ref_t  st_ref;
+  part_ref_t  st_ref, ring_ref;
   logic [1:0] st_fit, st_tag;
   logic       st_par;
-  kept_t      st, st_data;
+  kept_t      st;
   logic       st_truncated;
 
   // Address the ring from the FIFO head, not from the take choice, so that no path runs from
   // the arrivals through the ring
   assign ring_ref = read1 ? st_ref : fin_head[cur_eng];
-  assign st_data  = read1 ? ring_data[st_ref.eng] : st;
+  assign ring_pos = ring_ref.pos[3:0];
+
+  // Select the ring output by AND-OR of a decoded select, which abc9 maps to fewer LUT4 than a
+  // 16-way multiplexer
+  always_comb begin
+    logic [15:0] ring_hot;
+    ring_hot = 16'd1 << {ring_ref.eng, ring_ref.pos[4]};
+    ring_out = '0;
+    for (int i = 0; i < 16; i++)
+      ring_out |= {$bits(kept_t){ring_hot[i]}} & ring_data[i / 2][i % 2];
+  end
 
   always_comb
     for (int c = 0; c < 2; c++) begin
       store_raddr[c][8:7] = (read1 || read2) ? st_tag : ev_tag[ip];
-      if (read1)      store_raddr[c][6:0] = st_data.stub_index[3 * c + 1];
+      if (read1)      store_raddr[c][6:0] = ring_out.stub_index[3 * c + 1];
       else if (read2) store_raddr[c][6:0] = st.stub_index[3 * c + 2];
       else            store_raddr[c][6:0] = first_index[c];
     end
 
-  // Select the survivor's link and hold the first two reads of each copy
+  // Select the survivor's link for the word of this cycle and clear the word for a layer that the
+  // survivor does not have. The select is decoded for an AND-OR, which abc9 maps to fewer LUT4
+  // than a multiplexer followed by a clear.
   logic [1:0][50:0] link_data, held1, held2;
+  logic [1:0]       link;
+
+  assign link = read1 ? ring_out.sector : st.sector;
 
   always_comb
-    for (int c = 0; c < 2; c++) link_data[c] = store_rdata[c][st_data.sector];
+    for (int c = 0; c < 2; c++) begin
+      logic       present;
+      logic [3:0] link_hot;
+      if (read1)      present = ring_out.mask[3 * c];
+      else if (read2) present = st.mask[3 * c + 1];
+      else            present = st.mask[3 * c + 2];
+      link_hot     = present ? 4'd1 << link : 4'd0;
+      link_data[c] = '0;
+      for (int l = 0; l < 4; l++) link_data[c] |= {51{link_hot[l]}} & store_rdata[c][l];
+    end
 
   always_ff @(posedge clk) begin
     if (read1) begin
-      st           <= st_data;
-      st_truncated <= cut_valid[st_par] && st_data.order == cut_order[st_par];
+      st           <= ring_out;
+      st_truncated <= cut_valid[st_par] && ring_out.order == cut_order[st_par];
       held1        <= link_data;
     end
     if (read2) held2 <= link_data;
@@ -339,7 +421,7 @@ module dispatch_merge
     fit_cand.capped    = st.capped;
     fit_cand.mask      = st.mask;
     for (int k = 0; k < 6; k++)
-      fit_cand.stub[k] = st.mask[k] ? {3'(k), stub_data[k]} : '0;
+      fit_cand.stub[k] = {st.mask[k] ? 3'(k) : 3'd0, stub_data[k]};
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -373,17 +455,15 @@ module dispatch_merge
     survivor_add   <= n_surv;
     not_fitted_add <= '0;
 
-    if (split_we) sp_final[split_par][split_sid] <= split_eng;
+    if (split_we) sp_final[split_par][split_sid] <= 8'd1 << split_eng;
 
     // The results of consecutive events never overlap, so one table of best parts serves both
-    if (clear_best) sp_valid <= '0;
-    for (int e = 0; e < 8; e++)
-      if (beat[e]) begin
-        sp_valid[rec[e].sid] <= 1'b1;
-        sp_cls[rec[e].sid]   <= result[e].cls;
-        sp_eng[rec[e].sid]   <= 3'(e);
-        sp_pos[rec[e].sid]   <= prec_rp[e];
-        sp_first[rec[e].sid] <= {result[e].stub_index[3], result[e].stub_index[0]};
+    sp_valid <= clear_best ? beaten : sp_valid | beaten;
+    for (int t = 0; t < 7; t++)
+      if (beaten[t]) begin
+        sp_cls[t]   <= beat_cls[t];
+        sp_ref[t]   <= beat_ref[t];
+        sp_first[t] <= beat_first[t];
       end
 
     // Part records
@@ -466,5 +546,13 @@ module dispatch_merge
       gmask_valid <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the engine range of every split part that the table lookups rely on
+  always_ff @(posedge clk)
+    for (int e = 0; e < 8; e++)
+      if (!rst && result_valid[e] && split[e] && sid[e] > 3'(e))
+        $error("merge: part of split candidate %0d returned by engine %0d", sid[e], e);
+`endif
 
 endmodule

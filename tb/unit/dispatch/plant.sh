@@ -7,7 +7,7 @@ work=${DISPATCH_BUILD:-${FF_BUILD:-$root/build}/unit/dispatch}/plant
 mkdir -p "$work"
 
 # Cases that fail on the design as it is, from the known-issues list
-known="filter_search"
+known="filter_burst_search"
 
 # name, file, sed expression
 bugs="merge_tie|dispatch_merge.sv|s/(result\\[g\\].cls == result\\[e\\].cls \\&\\& g < e)/(result[g].cls == result[e].cls \\&\\& g > e)/
@@ -15,7 +15,7 @@ grid_restart|dispatch_merge.sv|s/ev_grid\\[parity\\]    <= 2'\\(event_num\\) \\+
 grid_off|dispatch_merge.sv|s/in_window <= \\(win0 \\|\\| win1\\) \\&\\& rel\\[1:0\\] == 2'd0;/in_window <= (win0 || win1) \\&\\& rel[0] == 1'b0;/
 inner_cap|dispatch_frame.sv|s/cnt_b < 3'\\(MAX_INNER_STUBS\\)/cnt_b <= 3'(MAX_INNER_STUBS)/
 frame_ahead|dispatch_frame.sv|s/st_done\\[tag\\]  <= event_num == expected;/st_done[tag]  <= 1'b1;/
-filter_rows|dispatch_filter.sv|s/end1.bc     <= 5'(mul(6'(in_meta.b)/end1.bc     <= 5'(mul(6'(in_meta.a)/
+filter_rows|dispatch_filter.sv|s/end1.bc     <= 5'\\(mul\\(6'\\(in_meta.b\\)/end1.bc     <= 5'(mul(6'(in_meta.a)/
 z0_address|dispatcher.sv|s/cfg_wr.addr == 16'h0040/cfg_wr.addr == 16'h0041/
 cut_partial|dispatch_walk.sv|s/b_partial = \\(eng == 4'd7/b_partial = (eng == 4'd6/
 store_read|dispatch_merge.sv|s/else if \\(read2\\) store_raddr\\[c\\]\\[6:0\\] = st.stub_index\\[3 \\* c \\+ 2\\];/else if (read2) store_raddr[c][6:0] = st.stub_index[3 * c + 1];/

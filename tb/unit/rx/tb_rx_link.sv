@@ -25,6 +25,12 @@ module tb_rx_link;
   rx_item_t   proc_item;
   logic [7:0] proc_count_inc;
 
+  // SRAM capture taps, not checked here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        tap_rst, tap_valid, tap_frame_start;
+  logic [23:0] tap_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   rx_link dut (.*);
 
   always #(PROC_HALF) proc_clk = ~proc_clk;
