@@ -505,15 +505,15 @@ Resources
 ---------
 
 The dispatcher is far above the planned 2,600 LUTs and 12 block RAMs and above
-the target of about 5,000 LUT sites. The figures of the last synthesis and
-placement are in ``runs/ooc-dispatch-index.md`` (17,045 LUT4, 29,895 LUT
-sites, 8,420 flip-flops, 27 block RAMs and 52 multipliers, 38 to 41 MHz). Most
-of the logic is the walk, the emitter, the four seed filters and the split
-merge. Results that give their stubs by bank index removed the payload memory,
-its drains and the holding registers (3,734 flip-flops and 2 block RAMs net),
-but only about 900 LUT4, because the result rings, the store reads and the
-split merge remain. With the current merge the dispatcher takes 31,173 LUT
-sites and the merge alone 8,083 (``runs/ooc-dispatch-merge-area.md``). The
+the target of about 5,000 LUT sites. With the current merge and seed filter it
+takes 31,173 LUT sites, 9,163 flip-flops, 27 block RAMs and 52 multipliers and
+reaches 39 to 41 MHz (``runs/ooc-dispatch-merge-area.md``). The four frame
+stages with their seed filters take about 13,200 LUT sites, the merge 8,083,
+and the walk and the emitter about 6,800 (``runs/area-map.md``). Results that
+give their stubs by bank index removed the payload memory, its drains and the
+holding registers (3,734 flip-flops and 2 block RAMs net,
+``runs/ooc-dispatch-index.md``), but only about 900 LUT4, because the result
+rings, the store reads and the split merge remain. The
 result rings take 256 of the dispatcher's distributed memories.
 
 =================== ===============================================

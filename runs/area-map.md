@@ -1,7 +1,7 @@
 # Area map of the image
 
 The whole image is larger than the LFE5U-85F. This record adds up the out-of-context figure
-of every unit as it stands on commit 65f7e1d (scorer figure from the commit after it), so that
+of every unit as it stands on commit 4b972e8, so that
 the next steps can be aimed, and breaks the dispatcher down. Each TRELLIS_COMB figure is the
 nextpnr packed count of the unit alone (`flow/ooc.sh`), from the run record named; a
 TRELLIS_DPR16X4 takes six LUT positions there.
@@ -9,7 +9,7 @@ TRELLIS_DPR16X4 takes six LUT positions there.
 | Unit | Count | TRELLIS_COMB each | Total | Record |
 | --- | --- | --- | --- | --- |
 | fit engine | 4 | 8,361 | 33,444 | `runs/ooc-fit-grid.md` |
-| dispatcher | 1 | 33,734 | 33,734 | `runs/ooc-dispatch-filter.md` |
+| dispatcher | 1 | 31,173 | 31,173 | `runs/ooc-dispatch-merge-area.md` |
 | scan engine | 8 | 1,557 | 12,456 | `runs/ooc-scan-area.md` |
 | tree scorer | 2 | 3,486 | 6,972 | `runs/ooc-scorer-area.md` |
 | conversion | 4 | 1,059 | 4,236 | `runs/ooc-convert.md` |
@@ -18,12 +18,13 @@ TRELLIS_DPR16X4 takes six LUT positions there.
 | MAC | 1 | 2,397 | 2,397 | `runs/ooc-mac.md` |
 | SRAM controller | 1 | 1,785 | 1,785 | `runs/ooc-sram.md` |
 | sorter, transmitters, slot timer, top | | | about 4,500 | yosys `stat` of each, below |
-| sum | | | about 110,000 | against 83,640 |
+| sum | | | about 107,500 | against 83,640 |
 
 The sorter (2,108 LUT4, 341 CCU2C), the two transmitters (259 LUT4, 22 CCU2C each) and the
 slot timer (476 LUT4, 180 CCU2C) were synthesized alone with `synth_ecp5` for this record and
-not placed. The dispatcher figure is before the merge rework of the same hour, whose own record
-gives its effect.
+not placed. The sum of the unit figures is above the packed count of the whole image
+(`runs/pack-65f7e1d.md`, 103,283 before the last scorer and merge changes), because each
+unit packed alone carries its own packing overhead.
 
 ## Dispatcher
 
@@ -39,8 +40,9 @@ LUT-equivalents count a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4 as six
 | emitter | 1,877 | 259 | 0 | 395 | 2,395 |
 | stub store | 564 | 0 | 0 | 456 | 564 |
 
-The four frame stages and filters (about 13,200), the merge (9,300) and the walk and emitter
-(6,800) make up most of the 33,734. The requirements' table plans 2,600 LUTs for the whole
+The four frame stages and filters (about 13,200), the merge (9,300, now 8,083 after
+`runs/ooc-dispatch-merge-area.md`) and the walk and emitter (6,800) make up most of the
+dispatcher. The requirements' table plans 2,600 LUTs for the whole
 dispatcher; no single change brings it near that, and the walk must be rebuilt for timing in
 any case (39 to 41 MHz against 120).
 
