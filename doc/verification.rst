@@ -405,3 +405,25 @@ first cycle after the units leave reset. The register block decides a write in
 the cycle after it takes it, so every write decided while the units are in
 reset must be refused and every later one accepted. The writes repeat a value
 of the case's tables, so they change nothing.
+
+Sign-off runs
+-------------
+
+Three runs outside CI complete the testbench checks of a release.
+
+============================== ===============================================================
+Run                            Content
+============================== ===============================================================
+``make coverage``              line coverage of ``rtl/`` by the eleven CI cases and every unit
+                               bench (Verilator ``--coverage-line``), with the total of the
+                               top-level cases printed apart; it fails below 90%
+``make netlist-sim``           the ``average`` case on the ``synth_ecp5`` netlist, synthesized
+                               with the simulation host ports, with the block RAM and
+                               multiplier models of ``tb/sim/ecp5``
+``FF_SIM=icarus``              the four-state run; after the board reset and the PLL lock the
+                               testbench fails on the first output pin, SRAM drive enable or
+                               driven SRAM data bit that is unknown
+============================== ===============================================================
+
+The four-state run does not build from the tree yet, because the dispatcher's
+merge still has constructs that Icarus rejects (``runs/icarus-first.md``).

@@ -35,11 +35,13 @@ Full-size results, outside CI:
 
 | Command | Result |
 | --- | --- |
-| `make pnr` | place and route on the committed seed, report in `build/pnr-7` |
+| `make pnr` | place and route on the committed seed, with the hold and crossing checks, report in `build/pnr-7` |
 | `make pnr-seeds` | the committed seed and three others side by side |
 | `make ooc` | out-of-context timing of every processing unit |
 | `make efficiency` | efficiency and load figures on 10,000 generated events |
 | `make model` | Murphi model checks of the host protocol (needs `rumur`) |
+| `make coverage` | line coverage of the RTL by the top-level cases and the unit benches |
+| `make netlist-sim` | the `average` case on the synthesized netlist |
 | `make results` | every result above from a clean checkout |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
@@ -47,83 +49,94 @@ when the content of their inputs changes.
 
 ## Status
 
-The figures below name their run record in `runs/`, and each record names the
-commit or tree it was made on. The CI figures (top-level cases, unit benches,
-packing) are from commit 009ecc8 (`runs/tb-ci-landing.md`,
-`runs/pack-landing.md`).
+Every figure below names its run record in `runs/`, and each record names the
+commit or tree it was made on. The CI figures (lint, model tests, pins, unit
+benches, top-level cases, packing, planted faults) are from the CI run on
+commit CICOMMIT (`runs/ci-CICOMMIT.md`).
 
 ### Met
 
 | Target | Figure | Record |
 | --- | --- | --- |
-| Bit-exact efficiency within 0.5 points of the float model | 99.76% against 99.98%, 0.22 points, 10,000 events | `runs/models-efficiency.md` |
+| Bit-exact efficiency within 0.5 points of the float model | 99.76% against 99.98%, 0.22 points, 10,000 events (commit 28bb1c9) | `runs/models-efficiency.md` |
 | Scan engine load under 75% | 35.1% | `runs/models-efficiency.md` |
 | Fit and scorer load under 75% | 55.8% each | `runs/models-efficiency.md` |
 | Host protocol model-checked before the MAC RTL | rules pass, three earlier rule sets fail | `runs/murphi.md` |
-| Pins on the device's balls, LVDS on A/B pairs, clocks on their pins, frozen | `make pins` passes, 139 ports | `runs/pins-check.md` |
-| All four 4:1 receivers pack on the frozen pins | edge clocks as intended | `runs/eclk-right-side.md`, `runs/pnr-full-first.md` |
+| Pins on the device's balls, LVDS on A/B pairs, clocks on their pins, frozen | `make pins` passes, 139 ports | `runs/pins-check.md`, CI |
+| All four 4:1 receivers pack on the frozen pins | edge clocks as intended | `runs/eclk-right-side.md`, `runs/pack-65f7e1d.md` |
 | Relock within 100 µs of a 10 µs clock stop, no stale stub | 9.3 µs at the pins | `runs/tb-ci-third.md`, `runs/ooc-rx.md` |
-| Output frame 456 to 600 transmit cycles after the last input word | every frame of the CI cases | `runs/tb-ci-landing.md` |
-| Top-level CI cases at the pins | 11 of 11 pass, every frame exact | `runs/tb-ci-landing.md` |
-| Unit out-of-context timing, processing units at 120 MHz or better | scan 133.0 to 137.6, fit 126.6 to 130.9, conversion 161.7 and 163.6, scorer 123.9 and 127.3, sorter 145.8 and 150.6 MHz | `runs/ooc-scan-charged-reads.md`, `runs/ooc-fit-area.md`, `runs/ooc-convert.md`, `runs/ooc-scorer.md`, `runs/ooc-tx-sorter.md` |
-| Transmit-domain and MAC units with a third of margin | frame former 169.2 and 171.2 MHz (160), MAC 171.9 to 182.2 MHz (165) | `runs/ooc-tx-link.md`, `runs/ooc-mac.md` |
+| Output frame 456 to 600 transmit cycles after the last input word | every frame of the CI cases and of 2,995 rate slots | CI, `runs/tb-rate-landing.md` |
+| Top-level CI cases at the pins | 11 of 11 pass, every frame exact | CI |
+| 120 million stubs per second | 3,000 slots at the full rate, 5,990 frames exact, 51 counters agree (commit 4403e44) | `runs/tb-rate-landing.md` |
+| SRAM capture ends on lock loss, playback paced by the slot timer at ±100 ppm | unit cases pass in Verilator and Icarus | `tb/unit/sram`, CI |
+| Unit timing a third above the processing clock (120 MHz) | scan 143.4 to 156.4, fit 131.6 to 138.1, scorer 128.5 to 134.0, conversion 161.7 and 163.6, sorter 145.8 and 150.6 MHz | `runs/ooc-scan-area.md`, `runs/ooc-fit-grid.md`, `runs/ooc-scorer-area.md`, `runs/ooc-convert.md`, `runs/ooc-tx-sorter.md` |
+| Transmit-domain and MAC units a third above their clocks | frame former 169.2 and 171.2 MHz (160), MAC 171.9 to 182.2 MHz (165) | `runs/ooc-tx-link.md`, `runs/ooc-mac.md` |
+| Netlist smoke test | the `average` case passes on the synthesized netlist, log identical to the RTL run | `runs/netlist-smoke-first.md` |
+| Line coverage of 90% | 98.81% with the unit benches counted | `runs/coverage-first.md` |
 
 ### Open and known issues
 
-1. **The image does not fit the device.** The first full-size run needed
-   117,787 LUT-equivalents and 81,729 flip-flops against 83,640 of each, and the
-   static placer stopped with 29% of the logic overlapping
-   (`runs/pnr-full-first.md`). With the MAC and the seed filter in, commit
-   009ecc8 packs to 122,336 LUT-equivalents, 76,851 FF and 148 of the 156
-   multipliers (`runs/pack-landing.md`). The fit engines (13,277 each then, 11,033 now,
-   `runs/ooc-fit-area.md`) and the dispatcher (29,917 now) are far above the
-   requirements' estimates. A fit engine of about 5,000 needs a datapath shared
-   over the 16-cycle issue grid and probably a longer latency; that rework is
-   the next step. Until then no full-size timing, hold, seed or
-   routed-delay figure exists, no clock is closed on the device, no bitstream
-   packs from the whole image, and `make pack` is a listed known miss.
-2. **Dispatcher timing, area and one late part.** With the seed filter, the
-   fit issue grid and the frame-ahead rule in place the dispatcher reaches only
-   39.3 to 41.1 MHz out of context against 120 MHz and takes 29,917
-   LUT-equivalents, 12,154 FF and 52 multipliers (`runs/ooc-dispatch.md`). Its
-   walk now waits for the filter (up to cycle 38), so the worst-case delivery
-   bound no longer holds: the unit case `filter_search` (an event found by
-   `walk_search.py`) gets a part one cycle late and is a listed known miss.
-3. **Resources above the requirements' table.** Scan engines 2,380 LUT-equivalents
-   and 8 block RAMs each (one copy of every frame per engine), scorers 5,202 each,
-   receivers 962 each against 900, 164 block RAMs in all against 120, and 148
-   multipliers against 96 because the seed filter takes 52. The estimates were
-   not used as limits.
-4. **SRAM controller not built.** Capture and playback (design review rows 9 and
-   10) are specified in `doc/interface.rst` only; the placeholder holds the SRAM
-   deselected.
-5. **MAC counters not wired.** The MAC's eight counters have no inputs in the
-   register block yet.
-6. **Four-state top-level run.** Icarus rejects constructs in the dispatcher
-   (named struct patterns, variable indices into packed arrays), so the
-   top-level four-state run has not run. The conversion, receiver, fit and MAC
-   benches run four-state in Icarus in CI, the scan bench can
-   (`SCAN_SIM=icarus`), and the scorer, sorter, transmitter, dispatcher and
-   top-level unit benches run in Verilator only.
-7. **Netlist smoke test and line coverage.** Not run. The yosys simulation model
-   of DP16KD has no behaviour, so a netlist simulation needs a block RAM model of
-   its own. Line coverage of the testbench has not been measured.
-8. **Interface timing budgets.** The RGMII and SRAM pin budgets are not written,
-   and the crossing bounds in `doc/clocks_and_resets.rst` are not checked
-   against routed delays.
-9. **Floorplan not applied.** nextpnr takes no regions from the LPF; the
+1. **The image does not fit the device.** Commit 65f7e1d packs to 103,283 LUT
+   positions against 83,640 (123.5%), with 59,360 flip-flops, 171 of 208 block
+   RAMs and 148 of 156 multipliers (`runs/pack-65f7e1d.md`); `make pack` is a
+   listed known miss. The dispatcher (31,173 alone) and the four fit engines
+   (8,361 each) are most of it (`runs/area-map.md`). Three rounds of fit
+   engine rework took it from 13,277 to 8,361 (`runs/ooc-fit-area.md`,
+   `runs/ooc-fit-shared.md`, `runs/ooc-fit-grid.md`), and the last one found
+   that the 56-cycle dependency chain leaves little to share. No full-size
+   placement, timing, hold, seed or routed crossing figure exists, no clock is
+   closed on the device and no bitstream packs from the whole image.
+2. **Dispatcher timing and walk.** The dispatcher reaches 39 to 41 MHz out of
+   context against 120 MHz (`runs/ooc-dispatch-index.md`,
+   `runs/ooc-dispatch-filter.md`); the worst path is the emitter's seed-mask
+   search. The walk needs up to 26 single-cycle steps from cycle 28, so the
+   unit case `filter_burst_search` (an event found by a search) offers engine
+   7 its first part one cycle late; it is a listed known miss. A walk that
+   assigns rounds as their candidates arrive is the planned fix.
+3. **Seed filter area.** The arrival-time filter bounds the directory write at
+   four cycles after a candidate ends, but it is about 900 LUT positions per
+   link larger than the row filter it replaced (`runs/ooc-dispatch-filter.md`).
+4. **Resources above the requirements' table.** Every unit except the scan
+   engines is above its estimate, 171 block RAMs against 120 and 148
+   multipliers against 96 (the seed filter takes 52). The estimates were not
+   used as limits.
+5. **SRAM playback has no consumer.** The controller fetches and paces
+   playback events, but the event builder does not take the words yet, so the
+   top-level playback run of review row 3 does not exist. The SRAM controller
+   reaches 182 to 185 MHz out of context against the 200 MHz target (150 MHz
+   clock, `runs/ooc-sram.md`), its tristate control is a fabric register whose
+   routed delay is not in the pin budget, and every SRAM figure of the budget
+   is assumed. The capture taps of the receivers and transmitters are wired in
+   the top level, but no top-level case captures a link, so that wiring is
+   checked only by lint and synthesis.
+6. **Register block timing.** The counter bank reaches 106.0 to 111.7 MHz out
+   of context against 120 MHz (90 MHz clock, `runs/reg-block-counters.md`).
+7. **Four-state top-level run.** Icarus runs the `average` case when the
+   merge's constructs are rewritten (`runs/icarus-first.md`), but the merge in
+   the tree still has constructs that Icarus rejects, so the run does not
+   build from the repository yet.
+8. **Coverage from the top level alone** is 89.49%, because the top-level
+   bench drives the register bus through simulation ports and leaves the MAC
+   at 36% (`runs/coverage-first.md`).
+9. **Interface timing budgets and routed checks.** The RGMII pin budget is not
+   written. The hold check (`runs/hold-check-first.md`) and the crossing check
+   (`runs/crossing-check-first.md`) ran only on units placed alone, and the
+   clock-name patterns of `constraints/crossings.csv` are not yet matched
+   against a routed image.
+10. **Floorplan not applied.** nextpnr takes no regions from the LPF; the
     arrangement in `doc/floorplan.rst` is a plan.
-10. **Processing reset relocks every link.** A processing reset also resets the
+11. **Processing reset relocks every link.** A processing reset also resets the
     links' processing side, so the events after it have empty sectors until the
     links relock (about 16 slots); the vectors allow this with `either` frames.
     A partial relock in which links lock in different slots has no vector form
     yet.
-11. **Assumptions not checked on hardware.** The bit order of IDDRX2F and
+12. **Assumptions not checked on hardware.** The bit order of IDDRX2F and
     IDDRX1F, the RGMII edge pairing and the event generator's candidate shapes
     are assumptions of the simulation models.
-12. **Rate run.** The 3,000-slot rate case ran once, before the dispatcher's
-    fit grid and seed filter (`runs/tb-rate-first.md`), and has not been run on
-    the landing commit.
 13. **MAC during a processing reset.** An entry that the register block has
     taken just before the reset may take effect although its response says
     refused (`doc/spec/mac.rst`).
+14. **SRAM access right after a reset.** The SRAM registers refuse requests
+    until the fifth processing cycle after both resets end
+    (`doc/spec/sram.rst`); the unit bench checks that the first-cycle access
+    is refused and the fifth is taken.
