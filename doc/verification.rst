@@ -425,5 +425,6 @@ Run                            Content
                                driven SRAM data bit that is unknown
 ============================== ===============================================================
 
-The four-state run does not build from the tree yet, because the dispatcher's
-merge still has constructs that Icarus rejects (``runs/icarus-first.md``).
+The four-state run of the ``average`` case passes in about 400 s
+(``runs/icarus-first.md``); the other cases take 6 to 8 minutes each in Icarus
+and have not been run there.

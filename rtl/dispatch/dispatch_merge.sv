@@ -157,6 +157,7 @@ module dispatch_merge
   logic [6:0]           arrived, new_valid;
   part_ref_t [6:0]      new_ref;
   logic [6:0][1:0][6:0] new_first;
+  logic [6:0][7:0]      final_row;
 
   always_comb begin
     par = 1'b0;
@@ -203,7 +204,7 @@ module dispatch_merge
       beat_first[t] = '0;
       for (int e = t; e < 8; e++)
         if (beat[e] && sid[e] == 3'(t)) begin
-          beat_sel[t][e] = 1'b1;
+          beat_sel[t]   |= 8'd1 << e;
           beat_cls[t]   |= result[e].cls;
           beat_ref[t]   |= {3'(e), prec_rp[e]};
           beat_first[t] |= {result[e].stub_index[3], result[e].stub_index[0]};
@@ -214,6 +215,9 @@ module dispatch_merge
       new_first[t] = beaten[t] ? beat_first[t] : sp_first[t];
     end
 
+    // Copy a row or field out before selecting in it again, because Icarus 13 rejects a further
+    // select after a variable index
+    final_row = sp_final[par];
     for (int e = 0; e < 8; e++) begin
       logic      final_hit, found;
       part_ref_t found_ref;
@@ -222,7 +226,7 @@ module dispatch_merge
       found_ref = '0;
       for (int t = 0; t < 7; t++)
         if (t <= e && sid[e] == 3'(t)) begin
-          final_hit = sp_final[par][t][e];
+          final_hit = 1'(final_row[t] >> e);
           found     = new_valid[t];
           found_ref = new_ref[t];
         end
@@ -319,6 +323,7 @@ module dispatch_merge
   // winner that is not in its ring yet, so they come by AND-OR from the arriving result or the
   // merged split entry, which also keeps the path from the results short.
   logic [1:0][6:0] first_index, arrive_index;
+  logic [5:0][6:0] ring_index;
   kept_t           ring_out;
 
   always_comb begin
@@ -332,8 +337,9 @@ module dispatch_merge
       for (int g = t; g < 8; g++) hit |= first[g] && sid[g] == 3'(t);
       if (hit) arrive_index |= new_first[t];
     end
+    ring_index = ring_out.stub_index;
     for (int c = 0; c < 2; c++)
-      first_index[c] = cur_valid ? ring_out.stub_index[3 * c] : arrive_index[c];
+      first_index[c] = cur_valid ? ring_index[3 * c] : arrive_index[c];
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -359,17 +365,25 @@ module dispatch_merge
     logic [15:0] ring_hot;
     ring_hot = 16'd1 << {ring_ref.eng, ring_ref.pos[4]};
     ring_out = '0;
-    for (int i = 0; i < 16; i++)
-      ring_out |= {$bits(kept_t){ring_hot[i]}} & ring_data[i / 2][i % 2];
+    for (int i = 0; i < 16; i++) begin
+      kept_t [1:0] ring_pair;
+      ring_pair = ring_data[i / 2];
+      ring_out |= {$bits(kept_t){ring_hot[i]}} & ring_pair[i % 2];
+    end
   end
 
-  always_comb
+  always_comb begin
+    logic [5:0][6:0] held_index;
+    held_index = st.stub_index;
     for (int c = 0; c < 2; c++) begin
-      store_raddr[c][8:7] = (read1 || read2) ? st_tag : ev_tag[ip];
-      if (read1)      store_raddr[c][6:0] = ring_out.stub_index[3 * c + 1];
-      else if (read2) store_raddr[c][6:0] = st.stub_index[3 * c + 2];
-      else            store_raddr[c][6:0] = first_index[c];
+      logic [8:0] address;
+      address[8:7] = (read1 || read2) ? st_tag : ev_tag[ip];
+      if (read1)      address[6:0] = ring_index[3 * c + 1];
+      else if (read2) address[6:0] = held_index[3 * c + 2];
+      else            address[6:0] = first_index[c];
+      store_raddr[c] = address;
     end
+  end
 
   // Select the survivor's link for the word of this cycle and clear the word for a layer that the
   // survivor does not have. The select is decoded for an AND-OR, which abc9 maps to fewer LUT4
@@ -379,17 +393,23 @@ module dispatch_merge
 
   assign link = read1 ? ring_out.sector : st.sector;
 
-  always_comb
+  always_comb begin
+    logic [5:0] ring_mask, held_mask;
+    ring_mask = ring_out.mask;
+    held_mask = st.mask;
     for (int c = 0; c < 2; c++) begin
-      logic       present;
-      logic [3:0] link_hot;
-      if (read1)      present = ring_out.mask[3 * c];
-      else if (read2) present = st.mask[3 * c + 1];
-      else            present = st.mask[3 * c + 2];
+      logic             present;
+      logic [3:0]       link_hot;
+      logic [3:0][50:0] words;
+      if (read1)      present = ring_mask[3 * c];
+      else if (read2) present = held_mask[3 * c + 1];
+      else            present = held_mask[3 * c + 2];
       link_hot     = present ? 4'd1 << link : 4'd0;
+      words        = store_rdata[c];
       link_data[c] = '0;
-      for (int l = 0; l < 4; l++) link_data[c] |= {51{link_hot[l]}} & store_rdata[c][l];
+      for (int l = 0; l < 4; l++) link_data[c] |= {51{link_hot[l]}} & words[l];
     end
+  end
 
   always_ff @(posedge clk) begin
     if (read1) begin
@@ -412,6 +432,8 @@ module dispatch_merge
   assign stub_data = {link_data[1], held2[1], held1[1], link_data[0], held2[0], held1[0]};
 
   always_comb begin
+    gstub_t [5:0] stubs;
+    logic   [5:0] mask;
     fit_cand.slot_tag  = st_tag;
     fit_cand.order     = st.order;
     fit_cand.sector    = st.sector;
@@ -420,8 +442,9 @@ module dispatch_merge
     fit_cand.truncated = st_truncated;
     fit_cand.capped    = st.capped;
     fit_cand.mask      = st.mask;
-    for (int k = 0; k < 6; k++)
-      fit_cand.stub[k] = {st.mask[k] ? 3'(k) : 3'd0, stub_data[k]};
+    mask = st.mask;
+    for (int k = 0; k < 6; k++) stubs[k] = {mask[k] ? 3'(k) : 3'd0, stub_data[k]};
+    fit_cand.stub = stubs;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -451,11 +474,16 @@ module dispatch_merge
       close_window[p] = ev_active[p] && 8'(now - ev_base[p]) == 8'(T_FIT_LAST);
 
   always_ff @(posedge clk) begin
+    logic [6:0][7:0] finals;
+    logic [7:0]      first_row;
+    logic [7:0][4:0] start_row;
     error_pulse    <= 1'b0;
     survivor_add   <= n_surv;
     not_fitted_add <= '0;
 
-    if (split_we) sp_final[split_par][split_sid] <= 8'd1 << split_eng;
+    finals            = sp_final[split_par];
+    finals[split_sid] = 8'd1 << split_eng;
+    if (split_we) sp_final[split_par] <= finals;
 
     // The results of consecutive events never overlap, so one table of best parts serves both
     sp_valid <= clear_best ? beaten : sp_valid | beaten;
@@ -473,14 +501,18 @@ module dispatch_merge
     end
 
     // Survivors into the FIFOs
+    first_row = ev_first[par];
+    start_row = ev_start[par];
     for (int e = 0; e < 8; e++)
       if (surv[e]) begin
         fin_wp[e] <= fin_wp[e] + 5'd1;
-        if (!ev_first[par][e]) begin
-          ev_first[par][e] <= 1'b1;
-          ev_start[par][e] <= fin_wp[e];
+        if (!first_row[e]) begin
+          first_row[e] = 1'b1;
+          start_row[e] = fin_wp[e];
         end
       end
+    ev_first[par] <= first_row;
+    ev_start[par] <= start_row;
     if (surv != 8'd0) grp_wp[par] <= grp_wp[par] + 6'd1;
     if (n_surv != 4'd0) ev_surv[n_par] <= ev_surv[n_par] + 6'(n_surv);
 
@@ -506,10 +538,10 @@ module dispatch_merge
         not_fitted[p]  <= ev_surv[p] - ev_issued[p];
         not_fitted_add <= ev_surv[p] - ev_issued[p];
         grp_rp[p]      <= grp_wp[p];
-        for (int e = 0; e < 8; e++) begin
-          fin_rp[e]      <= ev_first[1 - p][e] ? ev_start[1 - p][e] : fin_wp[e];
-          ev_first[p][e] <= 1'b0;
-        end
+        first_row       = ev_first[1 - p];
+        start_row       = ev_start[1 - p];
+        for (int e = 0; e < 8; e++) fin_rp[e] <= first_row[e] ? start_row[e] : fin_wp[e];
+        ev_first[p]    <= '0;
         ev_active[p] <= 1'b0;
         gmask_valid  <= 1'b0;
       end

@@ -102,3 +102,59 @@ case was made, and the full case serves as the four-state run.
 
 The other ten top-level cases were not run in Icarus. The dispatcher was not timed out of context
 after the rewrites. The Icarus run has no make target yet.
+
+## Merge rewrite on 285297e
+
+Commit 4b972e8 rewrote `dispatch_merge.sv` for area, so the earlier rewrite of the merge no longer
+applied. On 285297e the Icarus build stops in the merge with an assertion in `elab_lval.cc`. The
+constructs of the current merge were rewritten by the rules above:
+
+| Construct | Rewrite |
+|---|---|
+| `beat_sel[t][e] = 1'b1` | `beat_sel[t] \|= 8'd1 << e` |
+| `sp_final[par][t][e]` | `final_row = sp_final[par]` once, then `1'(final_row[t] >> e)` |
+| `ring_data[i / 2][i % 2]` in the ring select | row `ring_pair = ring_data[i / 2]` |
+| `ring_out.stub_index[...]`, `st.stub_index[...]`, `ring_out.mask[...]`, `st.mask[...]` | copies of the fields (`ring_index`, `held_index`, `ring_mask`, `held_mask`) |
+| `store_raddr[c][8:7] =`, `store_raddr[c][6:0] =` | local `address`, assigned whole |
+| `store_rdata[c][l]` | row `words = store_rdata[c]` |
+| `fit_cand.stub[k] =` | local `stubs`, assigned whole |
+| `sp_final[split_par][split_sid] <=` | row `finals` read, updated and written whole on `split_we` |
+| `ev_first[par][e]`, `ev_start[par][e]`, `ev_first[1 - p][e]`, `ev_first[p][e] <=` | rows `first_row` and `start_row`, written back whole, and `ev_first[p] <= '0` |
+
+With it, `FF_SIM=icarus sh tb/top/run.sh average` builds in Icarus 13 and passes in 400 s, with
+other jobs on the machine. The figures are those of the first run:
+
+```
+counters: 51 compared, 0 differ
+pins: no output unknown from 3.447 us to the end
+case average: 19 slots checked, 0 failed, frames exact 38, alt 0, nodata 0, E - trailer 1.00 to 1.00 cycles, buffer margin 39.33 cycles
+RESULT average pass
+case average: pass in 400 s
+```
+
+The 2,736 received words of the 19 checked slots in `got0.hex` and `got1.hex` equal those of the
+Verilator run of the same tree. The dump's entries for the five slots that are not checked are
+unknown in Icarus and zero in Verilator. The eleven CI cases pass in Verilator (`11 passed,
+0 failed`).
+
+The dispatcher unit bench gives the same verdicts as on 285297e (19 passed, `filter_burst_search`
+fails with the same 2 errors), and every case log is identical apart from the Verilator run times.
+`make lint` is clean. The Icarus build reports only the sensitivity notes named above and
+synthesis warnings (`$error` in a process, loops with a variable start).
+
+The LUT4 count of the merge depends strongly on the form of these rewrites, although every form
+has the same logic. Subsets of the rewrites applied alone moved the merge by -523 to +1,179 LUT4, and
+eight combinations of equivalent forms that Icarus accepts gave 5,697 to 6,302 LUT4. They
+combine two forms each of the beat select, the final-engine lookup and the row updates (the
+parity as a variable row index, or a loop over both parities). The form with the lowest count is
+the one in the tree. The merge keeps its flip-flops, distributed RAM and carries:
+
+| `synth_ecp5` | LUT4 | PFUMX | L6MUX21 | CCU2C | TRELLIS_FF |
+|---|---|---|---|---|---|
+| `dispatch_merge` alone, 285297e | 5,741 | 1,763 | 462 | 128 | 967 |
+| `dispatch_merge` alone, rewritten | 5,697 | 1,677 | 405 | 128 | 967 |
+| `dispatcher`, 285297e | 17,260 | 2,670 | 145 | 3,059 | 9,163 |
+| `dispatcher`, merge rewritten | 17,528 | 2,806 | 137 | 3,071 | 9,163 |
+
+Inside the dispatcher the rewritten merge comes out 268 LUT4 (1.6 %) higher. The dispatcher keeps its 27 DP16KD and 52 MULT18X18D. It was not placed or
+timed out of context after the rewrite, and the other ten top-level cases were not run in Icarus.
