@@ -52,7 +52,7 @@ when the content of their inputs changes.
 Every figure below names its run record in `runs/`, and each record names the
 commit or tree it was made on. The CI figures (lint, model tests, pins, unit
 benches, top-level cases, packing, planted faults) are from the CI run on
-commit CICOMMIT (`runs/ci-CICOMMIT.md`).
+commit 80e2638 (`runs/ci-80e2638.md`).
 
 ### Met
 
@@ -64,7 +64,7 @@ commit CICOMMIT (`runs/ci-CICOMMIT.md`).
 | Host protocol model-checked before the MAC RTL | rules pass, three earlier rule sets fail | `runs/murphi.md` |
 | Pins on the device's balls, LVDS on A/B pairs, clocks on their pins, frozen | `make pins` passes, 139 ports | `runs/pins-check.md`, CI |
 | All four 4:1 receivers pack on the frozen pins | edge clocks as intended | `runs/eclk-right-side.md`, `runs/pack-65f7e1d.md` |
-| Relock within 100 µs of a 10 µs clock stop, no stale stub | 9.3 µs at the pins | `runs/tb-ci-third.md`, `runs/ooc-rx.md` |
+| Relock within 100 µs of a 10 µs clock stop, no stale stub | 9.3 µs at the pins; case `clock_stop` passes in CI | `runs/tb-ci-third.md`, `runs/ooc-rx.md`, CI |
 | Output frame 456 to 600 transmit cycles after the last input word | every frame of the CI cases and of 2,995 rate slots | CI, `runs/tb-rate-landing.md` |
 | Top-level CI cases at the pins | 11 of 11 pass, every frame exact | CI |
 | 120 million stubs per second | 3,000 slots at the full rate, 5,990 frames exact, 51 counters agree (commit 4403e44) | `runs/tb-rate-landing.md` |
@@ -76,9 +76,9 @@ commit CICOMMIT (`runs/ci-CICOMMIT.md`).
 
 ### Open and known issues
 
-1. **The image does not fit the device.** Commit 65f7e1d packs to 103,283 LUT
-   positions against 83,640 (123.5%), with 59,360 flip-flops, 171 of 208 block
-   RAMs and 148 of 156 multipliers (`runs/pack-65f7e1d.md`); `make pack` is a
+1. **The image does not fit the device.** Commit 80e2638 packs to 99,503 LUT
+   positions against 83,640 (119.0%), with 59,375 flip-flops, 171 of 208 block
+   RAMs and 148 of 156 multipliers (`runs/ci-80e2638.md`); `make pack` is a
    listed known miss. The dispatcher (31,173 alone) and the four fit engines
    (8,361 each) are most of it (`runs/area-map.md`). Three rounds of fit
    engine rework took it from 13,277 to 8,361 (`runs/ooc-fit-area.md`,
@@ -111,10 +111,9 @@ commit CICOMMIT (`runs/ci-CICOMMIT.md`).
    checked only by lint and synthesis.
 6. **Register block timing.** The counter bank reaches 106.0 to 111.7 MHz out
    of context against 120 MHz (90 MHz clock, `runs/reg-block-counters.md`).
-7. **Four-state top-level run.** Icarus runs the `average` case when the
-   merge's constructs are rewritten (`runs/icarus-first.md`), but the merge in
-   the tree still has constructs that Icarus rejects, so the run does not
-   build from the repository yet.
+7. **Four-state top-level run, one case.** The `average` case passes in Icarus
+   with no output pin unknown after reset (`runs/icarus-first.md`, 400 s); the
+   other ten CI cases have not been run in Icarus, and the run is outside CI.
 8. **Coverage from the top level alone** is 89.49%, because the top-level
    bench drives the register bus through simulation ports and leaves the MAC
    at 36% (`runs/coverage-first.md`).
