@@ -124,8 +124,9 @@ command picks the link at 10.
 
 The timer then waits for that link's next trailer, at most 304 cycles, and in
 the cycle that sees it sets the position to ``TRAILER_LAG`` and the event
-number to the trailer's event number. From then on the latest trailer ends at
-*E* exactly, and the event number from *E* on is the number of the event
+number to the trailer's event number. From then on the latest trailer ends
+1.0 cycle before *E*, within the synchronizer's uncertainty of one cycle, and
+the event number from *E* on is the number of the event
 whose trailer ended there. The other links keep their offsets from the chosen
 one. The command fails, and leaves the timer as it was, when no link is usable
 or the chosen link sends no trailer in time.

@@ -74,6 +74,9 @@ Port               Dir   Type          Function
 ``sim_rsp``        out   ``bus_rsp_t`` error flag and read data
 ================== ===== ============= ===========================================
 
+A request is packed as ``{write, address[19:0], data[31:0]}``, 53 bits with
+the write flag at bit 52, and a response as ``{error, data[31:0]}``, 33 bits.
+
 Register bus
 ------------
 
@@ -156,10 +159,12 @@ above 128, when its UDP payload is not exactly ``8 + 8 * count`` bytes long,
 or when it opens a session with a count other than 0. The MAC drops, without
 an answer, every frame with a bad FCS, a receive error or fewer than 64
 bytes, every frame to another MAC address than its own or the broadcast
-address, every IPv4 packet with options, a bad header checksum or a fragment
-flag or offset, every UDP datagram to another port or with fewer than 8
-payload bytes, and every other frame type. The UDP checksum of a request is
-not checked, and the responses carry a UDP checksum of 0.
+address, every ARP frame other than a request for the board's IPv4 address,
+every IPv4 packet to another address than the board's or with options, a bad
+header checksum or a fragment flag or offset, every UDP datagram to another
+port or with fewer than 8 payload bytes, and every other frame type. The UDP
+checksum of a request is not checked, and the responses carry a UDP checksum
+of 0.
 
 Requests that arrive while the register bus is held by the processing base
 reset (see :doc:`clocks_and_resets`) are dropped without a count, because the
@@ -183,7 +188,8 @@ Address            Name      Access Content
 ``0x00000``        IDENT     R      ``0x46460100``
 ``0x00001``        BOARD     R      bits 3:0 ``board_id`` pins
 ``0x00002``        COMMAND   W      bit 0 start, bit 1 stop, bit 2 align,
-                                    bit 3 clear counters, reads 0
+                                    bit 3 clear counters, a read returns 0
+                                    with ``error`` = 0
 ``0x00003``        STATE     R      bit 0 run (0 configure), bit 1 draining,
                                     bit 2 events accepted (``slot_run``),
                                     bit 3 processing copy aligned, bit 4 copy
@@ -194,7 +200,8 @@ Address            Name      Access Content
 ``0x00005``        LOCK      R      bit 0 PLL A, bit 1 PLL B, bits 5:2 input
                                     links 0 to 3 locked
 ``0x00006``        PHASE     RW     write: bits 7:0 shift (0 to 143), bits 15:8
-                                    event add, read: the last accepted value
+                                    event add, read: the last accepted value,
+                                    0 until a shift is accepted
 ``0x00007``        TIMER     R      bits 7:0 transmit event number, bits 11:8
                                     timer command count
 ``0x00008``        ALIGN     R      bit 0 busy, bit 1 done, bit 2 failed, bits
@@ -223,11 +230,11 @@ A start (COMMAND bit 0) is accepted in configure only. The state reads run at
 once, and events are accepted from the next slot boundary (copy position 0)
 at which the processing copy is aligned. A stop (bit 1) takes effect at the
 next slot boundary: the event of the slot in which it arrives is still
-accepted, and no later event is. The state stays run, with draining set, for
-344 processing cycles after that boundary, which is 452 cycles after the last
-accepted event's reference *E*, just after its output frame has left at
-*E* + 450. Then the state reads configure. A stop in configure or during the
-drain has no effect and is not refused.
+accepted, and no later event is. Draining is set from that boundary on, and
+the state stays run for 344 processing cycles after it, which is 452 cycles
+after the last accepted event's reference *E*, just after its output frame has
+left at *E* + 450. Then the state reads configure. A stop in configure or
+during the drain has no effect and is not refused.
 
 Refused with an error: a start outside configure, an align outside
 configure, a write with both start and stop set, a PHASE write outside
@@ -294,15 +301,17 @@ Counter   Name                      Counts
                                     check or are cut short
 32        dropped stubs             stubs dropped by the caps
 33        capped candidates         candidates with a dropped stub
-34        truncated candidates      candidates cut by the scan budget
-35        cut candidates            candidates that got no part at all
+34        truncated candidates      candidates cut by the scan budget with
+                                    part of their work done
+35        cut candidates            candidates with work that got no part
+                                    because of the cut
 36        not fitted                survivors not issued to a fit engine
-37        wrong event               frames whose event number differs from
-                                    the slot's
+37        wrong event               frames whose event number is not the
+                                    expected one, while events are accepted
 38        unlocked sectors          sectors empty because the link was not
                                     locked at the close
 39        missing frames            sectors empty because no complete frame
-                                    arrived
+                                    with the expected event number arrived
 40        bad frames                sectors empty because the frame was bad
 41        accepted events           events accepted at the close
 42        idle closes               closes while events were not accepted
@@ -330,6 +339,12 @@ Counter   Name                      Counts
                                     requests run, repeats, session errors,
                                     sequence errors, busy, malformed)
 ========= ========================= ==========================================
+
+The expected event number of a frame is the number of the event whose close
+follows the frame's end. A frame with another number counts on counter 37,
+and when its link is locked at the close, its sector counts as missing (39),
+not bad (40), whatever the frame's other checks. Counters 38, 39 and 40 count
+only at the close of an accepted event.
 
 The meaning of each count is set by the unit that raises it (the receiver,
 the dispatcher, the sorter and the transmitter), and the names above follow
@@ -393,7 +408,8 @@ counter 37 (wrong event)    played frames that missed their close, zero when eve
                             delivery starts at position 3
 counter 38 (unlocked)       never counts, every sector counts as locked
 counter 39 (missing)        four for every event without a played event, and the
-                            sectors of cut frames
+                            sector of a cut frame unless the link's next frame
+                            belongs to the same event
 counter 40 (bad frames)     played frames that fail a check
 SRAM ``PLAY_COUNT``         events delivered and requests that found no event
 =========================== ===============================================================
@@ -401,8 +417,7 @@ SRAM ``PLAY_COUNT``         events delivered and requests that found no event
 A stop that arrives in the slot of a request or in the slot after it leaves
 that event unaccepted, although it was delivered and counts in
 ``PLAY_COUNT``. When
-playback ends, each link's items are taken again from its next frame header,
-so its first frame can be cut and missing.
+playback ends, each link's items are taken again from its next frame header.
 
 Requests that meet
 ------------------
@@ -413,8 +428,14 @@ Requests                                     Outcome
 table or phase write against the end of a    the state in the cycle in which the register block
 drain                                        executes the write decides: refused during the
                                              drain, accepted from the first configure cycle on
-table write against the engines reading it   cannot happen: tables are written only in
-                                             configure, after the last accepted event has left
+table write against the engines reading it   the conversion and the seed filter read the
+                                             geometry and ``z0_max`` as the stubs arrive, and
+                                             the first accepted event's frames can arrive in
+                                             configure, so a write in the slot before a start
+                                             can reach part of that event. Write these tables
+                                             at least two slots before the start. The other
+                                             tables are read only after the close of an
+                                             accepted event, while table writes are refused
 start or stop against a slot boundary        the boundary at which it takes effect depends on
                                              the cycle of arrival, so the order is free; the
                                              accepted-events counter and STATE show which
@@ -430,7 +451,9 @@ align against a link losing lock             the link set is taken when the comm
                                              keeps its phase
 align or phase write against a waiting align the later command replaces the waiting align,
                                              which is abandoned, and ALIGN shows the later
-                                             command's result
+                                             command's result. After a PHASE write, busy,
+                                             done and failed read 0, and bits 5:4 keep the
+                                             link of the last align
 two entries to one address in one request    run in list order
 a request against a running request          the running one completes; the MAC drops the
                                              newer packet and counts it, and the host retries
@@ -444,9 +467,10 @@ capture stop against link loss               the capture ends after its last com
 playback against link data                   during playback every link frame is ignored by the
                                              event builder, and the links' lock and counters
                                              run as usual
-playback start or end against a frame in     the frame in progress is cut and its sector is
-progress                                     missing at its close, and after the end each link
-                                             passes again from its next header
+playback start or end against a frame in     the frame in progress is cut and never takes
+progress                                     part. After the end each link passes again from
+                                             its next header, whose frame takes part in its
+                                             event as usual
 processing reset against a delivery          the rest of the frame is ignored and its sectors
                                              are missing, and the next word 0 is taken, also
                                              in the first cycle after the reset

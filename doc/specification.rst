@@ -5,8 +5,8 @@ The image receives track candidates from four track-finding links, converts
 their stubs to global polar form, rescans every candidate with stub-pair seeds
 and window tests, fits the survivors, grades them with tree scorers and sends
 the tracks to the trigger correlator on two output links. It runs on an
-LFE5U-85F, speed grade 8, in the CABGA756 package. Every event leaves exactly
-5.0 µs after its last input word, at 120 million stubs per second.
+LFE5U-85F, speed grade 8, in the CABGA756 package. Every event leaves the same
+number of cycles after its last input word, at 120 million stubs per second.
 
 The algorithm follows the track candidate builder slides (algorithm overview
 and hardware implementation) for seeds, window tests and the priority rule,
@@ -41,10 +41,11 @@ Receive, transmit          120 MHz     144              600
 The slot timer runs in the transmit domain and counts 0 to 143. Position 0
 of slot *s* is the slot reference *E(s)* of the event whose input frames
 occupy the slot before it. After alignment (see `Slot timer and alignment`_)
-the trailer of the latest locked link arrives within the last cycles before
+the trailer of the latest locked link ends 0 to 2 transmit cycles before
 *E(s)*. The event's output frame starts at *E(s)* + 456 transmit cycles and
-ends at *E(s)* + 600 transmit cycles, so its last word leaves exactly 5.0 µs
-after the event's last input word.
+ends at *E(s)* + 600 transmit cycles. Its last word therefore leaves 5.0 µs
+plus a constant 0 to 2 transmit cycles after the event's last input word, the
+same for every event after an align.
 
 The processing domain keeps a copy of the timer (0 to 107). Every stage has a
 hard deadline, counted in processing cycles after *E(s)*. Work that is not
@@ -120,9 +121,9 @@ to 142, each taken as 24 bits with bit 23 first.
 
 A frame is good when its CRC matches, every header field agrees with the
 content (candidate markers, ``ncand``, stub total, idle words after the last
-stub), every layer is 0 to 5, and its event number equals the slot timer's
-event number for that slot. Any other frame marks its sector empty for that
-event and is counted by cause.
+stub) and every layer is 0 to 5. Any other frame is bad, marks its sector
+empty for that event and is counted by cause. The event number is checked
+when the event is built (see `Event building`_).
 
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
@@ -219,9 +220,10 @@ takes. The frames are numbered *n* + 2, and that event closes, is scanned and
 is sent like a live event. The three events between two played ones have no
 frames and close with every sector missing.
 
-A frame cut short by the end of playback or by a reset never takes part in an
-event, because the event builder gets no frame end for it. Link items pass
-again from the next header of each link after playback ends.
+A frame cut short by the start or end of playback or by a reset never takes
+part in an event, because the event builder gets no frame end for it. Link
+items pass again from the next header of each link after playback ends, and
+that frame takes part in its event as usual.
 
 Caps
 ~~~~
@@ -289,7 +291,10 @@ integer LSBs of the global stub, the test computes exactly::
     pass   = |s_rphi| <= w_rphi * |dr12|  and  |s_rz| <= w_rz * |dr12|
 
 The windows come from the window table at address ``{mtype of stub 3,
-seed type, layer of stub 3}``. Every operand fits 18 bits signed:
+seed type, layer of stub 3}``. In the window address the seed type is 0 for
+type 01, 1 for type 12 and 2 for type 02. A window word holds ``w_rphi`` in
+bits 15:0 and ``w_rz`` in bits 31:16, both unsigned. Every operand fits 18
+bits signed:
 
 ============================ ===================== =========================
 Product                      Operands              Product width
@@ -360,11 +365,12 @@ engine 7::
 of tests of seed *s*. A part covers a range of the candidate's full seed list
 that ends on a passing seed, and a mask marks the passing seeds in it. A
 candidate with no passing seed gets no part. A candidate with any seed or test
-not issued is flagged ``truncated``, and every candidate that gets no part
-because of the cut is counted as truncated. A cut seed is evaluated with the
-tests that were issued. Each engine issues its parts back to back from
-processing cycle 56, in the order above, and spends ``n`` cycles loading and
-then one cycle per test on each part.
+not issued is flagged ``truncated``. A candidate cut with part of its work
+done counts on counter 34, a candidate that gets no part because of the cut
+counts on counter 35, and both set the frame's ``truncated`` flag. A cut seed
+is evaluated with the tests that were issued. Each engine issues its parts
+back to back from processing cycle 56, in the order above, and spends ``n``
+cycles loading and then one cycle per test on each part.
 
 Every frame's kept stubs are stored in each engine's bank for the frame's
 link, in the buffer of the frame's event number modulo 4. Inner stubs fill

@@ -109,7 +109,7 @@ Release cycle                    ``E(s) = E(s0) + 144 (s - s0) T`` within T/8,
                                  where *s0* is the first compared slot, for
                                  the whole case, across every reset, relock
                                  and run-state change
-Latest trailer                   ``0 <= E(s) - t_trailer(s) <= 3 T``
+Latest trailer                   ``0 <= E(s) - t_trailer(s) <= 2 T``
 Content                          every word equals the expected frame
 ================================ =============================================
 

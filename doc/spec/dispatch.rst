@@ -593,10 +593,12 @@ Bit   Event
 2     candidate truncated with part of its work done
 3     candidate with work that got no part because of the cut
 4     survivor not fitted
-5     frame that ends with an event number other than expected
-6     sector empty at a close because its link is not locked
-7     sector empty because its frame is missing or incomplete
-8     sector empty because its frame is bad
+5     frame that ends with an event number other than expected, while
+      ``slot_run`` is high
+6     sector empty at an accepted close because its link is not locked
+7     sector empty at an accepted close because its frame is missing,
+      incomplete or numbered for another event
+8     sector empty at an accepted close because its frame is bad
 9     event accepted
 10    close with ``slot_run`` low
 11    survivor

@@ -157,7 +157,8 @@ synchronizer on ``rgmii_rxc`` from ``mac_rst``, so it stays in reset while
 the PHY sends no clock. The frame list is reset on both sides by the same
 reset, and the bridge and the count crossings hold both sides in reset while
 either side is, so a reset of one side never starts a transfer or a burst of
-counts.
+counts. The rest of a frame cut by a MAC reset is dropped, and it may count
+once, as a dropped frame or as a bad FCS.
 
 === ============ ============ ============================= =================================== =========
 #   From         To           Signals                       Synchronizer                        Bound
@@ -185,8 +186,10 @@ the register block's counter inputs.
 Index Name               Counts
 ===== ================== ====================================================
 0     bad CRC            frames with a bad FCS
-1     dropped frames     frames not for the MAC, with a receive error or shorter
-                         than 64 bytes, and a bad preamble
+1     dropped frames     every frame that the MAC drops, ARP requests for
+                         another address included, except a bad FCS (count 0),
+                         a busy request (count 6) and a request that arrives
+                         while the register bus is in reset (no count)
 2     requests run       requests that ran on the register bus
 3     repeats            requests answered from the kept copy
 4     session errors     requests refused with status 1

@@ -5,7 +5,7 @@
 module out_checker #(
   parameter int  MAX_SLOTS  = 4096,
   parameter real LATENCY_LO = 0.0,   // E(s) - t_trailer(s), transmit cycles
-  parameter real LATENCY_HI = 3.0
+  parameter real LATENCY_HI = 2.0
 ) (
   input wire [1:0] clk,
   input wire [9:0] data

@@ -10,6 +10,65 @@ TIMEOUT=${FF_CASE_TIMEOUT:-900}
 WORK="$BUILD/tb-top"
 mkdir -p "$WORK"
 
+# Run one case and leave its verdict beside its log
+run_case() {
+  name=$1
+  rm -f "$WORK/$name.verdict"
+  start=$(date +%s)
+  vectors="$WORK/vectors/$name"
+  log="$WORK/$name.log"
+
+  # Write the vectors when the case or the models are newer
+  if [ "${FF_TB_DUT:-rtl}" = mock ]; then
+    [ -f "$vectors/expect.txt" ] || python3 tb/top/selftest/fake_case.py --out "$vectors" > /dev/null
+  else
+    if [ ! -f "tests/cases/$name.json" ]; then
+      echo "case $name: FAIL, no tests/cases/$name.json"
+      echo fail > "$WORK/$name.verdict"
+      return
+    fi
+    if [ ! -f "$vectors/expect.txt" ] || [ "tests/cases/$name.json" -nt "$vectors/expect.txt" ] || \
+       [ -n "$(find models -name '*.py' -newer "$vectors/expect.txt" 2>/dev/null | head -1)" ]; then
+      echo "case $name: writing vectors"
+      rm -rf "$vectors"
+      if ! python3 -m models.ff.vectors --case "tests/cases/$name.json" --out "$vectors" > "$log" 2>&1; then
+        tail -5 "$log"
+        echo "case $name: FAIL, the vector writer failed"
+        echo fail > "$WORK/$name.verdict"
+        return
+      fi
+    fi
+  fi
+
+  # Run the case
+  rm -f "$log.rc"
+  if [ "$SIM" = icarus ]; then
+    { timeout "$TIMEOUT" vvp -n "$BIN.vvp" +case="$name" +vectors="$vectors" +dump="$vectors" ${FF_TB_ARGS:-} 2>&1; \
+      echo $? > "$log.rc"; } > "$log"
+  else
+    { timeout "$TIMEOUT" "$BIN.obj/tb_top" +case="$name" +vectors="$vectors" +dump="$vectors" +parts="$vectors/got_parts.txt" +graded="$vectors/got_graded.txt" ${FF_TB_ARGS:-} 2>&1; \
+      echo $? > "$log.rc"; } > "$log"
+  fi
+  rc=$(cat "$log.rc" 2>/dev/null || echo 1)
+  seconds=$(( $(date +%s) - start ))
+  if [ "$rc" = 0 ] && grep -q "^RESULT $name pass\$" "$log"; then
+    echo "case $name: pass in ${seconds} s"
+    echo pass > "$WORK/$name.verdict"
+  else
+    [ "$rc" = 124 ] && echo "case $name: timed out after $TIMEOUT s"
+    echo "case $name: FAIL (exit $rc) in ${seconds} s, log in $log"
+    echo fail > "$WORK/$name.verdict"
+  fi
+}
+
+# Run a single case when called from the pool below
+if [ -n "${FF_RUN_ONE:-}" ]; then
+  BIN=$FF_RUN_BIN
+  run_case "$FF_RUN_ONE"
+  exit 0
+fi
+
+
 CI_CASES="average alternation heavy split imbalance crc_error clock_stop proc_reset drift align_wrap stop_restart"
 CASES=${*:-$CI_CASES}
 
@@ -68,52 +127,19 @@ else
   echo "build: up to date"
 fi
 
+# Run the cases side by side, each in a process of its own
+for name in $CASES; do rm -f "$WORK/$name.verdict"; done
+printf '%s\n' $CASES | FF_RUN_BIN="$BIN" xargs -P "${FF_CASE_JOBS:-4}" -I{} env FF_RUN_ONE={} sh tb/top/run.sh
+
+# Count the verdicts, a missing one as a failure
 passed=0
 failed=0
 for name in $CASES; do
-  start=$(date +%s)
-  vectors="$WORK/vectors/$name"
-  log="$WORK/$name.log"
-
-  # Write the vectors when the case or the models are newer
-  if [ "${FF_TB_DUT:-rtl}" = mock ]; then
-    [ -f "$vectors/expect.txt" ] || python3 tb/top/selftest/fake_case.py --out "$vectors" > /dev/null
-  else
-    if [ ! -f "tests/cases/$name.json" ]; then
-      echo "case $name: FAIL, no tests/cases/$name.json"
-      failed=$((failed + 1))
-      continue
-    fi
-    if [ ! -f "$vectors/expect.txt" ] || [ "tests/cases/$name.json" -nt "$vectors/expect.txt" ] || \
-       [ -n "$(find models -name '*.py' -newer "$vectors/expect.txt" 2>/dev/null | head -1)" ]; then
-      echo "case $name: writing vectors"
-      rm -rf "$vectors"
-      if ! python3 -m models.ff.vectors --case "tests/cases/$name.json" --out "$vectors" > "$log" 2>&1; then
-        tail -5 "$log"
-        echo "case $name: FAIL, the vector writer failed"
-        failed=$((failed + 1))
-        continue
-      fi
-    fi
-  fi
-
-  # Run the case
-  rm -f "$log.rc"
-  if [ "$SIM" = icarus ]; then
-    { timeout "$TIMEOUT" vvp -n "$BIN.vvp" +case="$name" +vectors="$vectors" +dump="$vectors" ${FF_TB_ARGS:-} 2>&1; \
-      echo $? > "$log.rc"; } | tee "$log"
-  else
-    { timeout "$TIMEOUT" "$BIN.obj/tb_top" +case="$name" +vectors="$vectors" +dump="$vectors" +parts="$vectors/got_parts.txt" +graded="$vectors/got_graded.txt" ${FF_TB_ARGS:-} 2>&1; \
-      echo $? > "$log.rc"; } | tee "$log"
-  fi
-  rc=$(cat "$log.rc" 2>/dev/null || echo 1)
-  seconds=$(( $(date +%s) - start ))
-  if [ "$rc" = 0 ] && grep -q "^RESULT $name pass\$" "$log"; then
-    echo "case $name: pass in ${seconds} s"
+  verdict=$(cat "$WORK/$name.verdict" 2>/dev/null || echo missing)
+  if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
   else
-    [ "$rc" = 124 ] && echo "case $name: timed out after $TIMEOUT s"
-    echo "case $name: FAIL (exit $rc) in ${seconds} s, log in $log"
+    [ "$verdict" = missing ] && echo "case $name: FAIL, no verdict"
     failed=$((failed + 1))
   fi
 done
