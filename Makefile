@@ -73,22 +73,25 @@ mutants:
 	$(PYTHON) flow/mutate.py --table tests/cases/mutations.csv run --work $(BUILD)/mutants
 
 # Full-size place and route on the committed seed
+PNR_INPUTS := $(BUILD)/synth/ff_top.json $(LPF) flow/pnr.sh flow/hold_check.py flow/crossings.py constraints/crossings.csv
+
+# Each seed's exit status goes to pnr.exit, because it carries the hold, crossing and packing results.
+# The summary is written for a failing run too, and the verdict decides.
 pnr: synth
-	$(CACHED) --stamp $(BUILD)/pnr-$(SEED)/stamp --inputs $(BUILD)/synth/ff_top.json $(LPF) flow/pnr.sh flow/hold_check.py flow/crossings.py constraints/crossings.csv \
-	  --outputs $(BUILD)/pnr-$(SEED)/report.json -- sh flow/pnr.sh $(BUILD)/synth/ff_top.json $(BUILD)/pnr-$(SEED) $(SEED)
-	$(PYTHON) flow/report.py $(BUILD)/pnr-$(SEED)/report.json --out $(BUILD)/pnr-$(SEED)/summary.txt
-	grep -h "worst slack\|hold: PASS\|hold: FAIL\|crossings:" $(BUILD)/pnr-$(SEED)/hold.txt $(BUILD)/pnr-$(SEED)/crossings.txt
+	@mkdir -p $(BUILD)/pnr-$(SEED) && rm -f $(BUILD)/pnr-$(SEED)/pnr.exit
+	$(CACHED) --stamp $(BUILD)/pnr-$(SEED)/stamp --inputs $(PNR_INPUTS) --outputs $(BUILD)/pnr-$(SEED)/report.json -- \
+	  sh flow/pnr.sh $(BUILD)/synth/ff_top.json $(BUILD)/pnr-$(SEED) $(SEED); echo $$? > $(BUILD)/pnr-$(SEED)/pnr.exit
+	-$(PYTHON) flow/report.py $(BUILD)/pnr-$(SEED)/report.json --out $(BUILD)/pnr-$(SEED)/summary.txt
+	$(PYTHON) flow/pnr_verdict.py --build $(BUILD) --committed $(SEED)
 
 pnr-seeds: synth
 	@for seed in $(SEEDS); do \
-	  $(CACHED) --stamp $(BUILD)/pnr-$$seed/stamp --inputs $(BUILD)/synth/ff_top.json $(LPF) flow/pnr.sh flow/hold_check.py flow/crossings.py constraints/crossings.csv \
-	    --outputs $(BUILD)/pnr-$$seed/report.json -- sh flow/pnr.sh $(BUILD)/synth/ff_top.json $(BUILD)/pnr-$$seed $$seed & \
+	  mkdir -p $(BUILD)/pnr-$$seed && rm -f $(BUILD)/pnr-$$seed/pnr.exit; \
+	  { $(CACHED) --stamp $(BUILD)/pnr-$$seed/stamp --inputs $(PNR_INPUTS) --outputs $(BUILD)/pnr-$$seed/report.json -- \
+	      sh flow/pnr.sh $(BUILD)/synth/ff_top.json $(BUILD)/pnr-$$seed $$seed; \
+	    echo $$? > $(BUILD)/pnr-$$seed/pnr.exit; } & \
 	done; wait
-	@fail=0; for seed in $(SEEDS); do echo "seed $$seed:"; \
-	  $(PYTHON) flow/report.py $(BUILD)/pnr-$$seed/report.json --paths 1 || fail=1; \
-	  grep -h "worst slack\|hold: PASS\|hold: FAIL\|crossings:" $(BUILD)/pnr-$$seed/hold.txt \
-	    $(BUILD)/pnr-$$seed/crossings.txt || { echo "  no hold or crossing report"; fail=1; }; \
-	done; exit $$fail
+	$(PYTHON) flow/pnr_verdict.py --build $(BUILD) --committed $(SEED) --out $(BUILD)/pnr-seeds.txt $(SEEDS)
 
 # Out-of-context timing of every processing unit
 OOC_UNITS := scan_engine fit_engine tree_scorer dispatcher stub_convert track_sorter

@@ -13,7 +13,7 @@ BANK 7 VCCIO 2.5 V;
 
 # Distributed clock, PLL A input
 LOCATE COMP "clk_dist" SITE "C5";
-IOBUF PORT "clk_dist" IO_TYPE=LVDS;
+IOBUF PORT "clk_dist" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "clk_dist" 40 MHZ;
 
 # Local oscillator, PLL B input
@@ -23,73 +23,73 @@ FREQUENCY PORT "osc_clk" 125 MHZ;
 
 # Input link 0, bank 7
 LOCATE COMP "rx_clk[0]" SITE "N6";
-IOBUF PORT "rx_clk[0]" IO_TYPE=LVDS;
+IOBUF PORT "rx_clk[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "rx_clk[0]" 240 MHZ;
 LOCATE COMP "rx_data[0]" SITE "F2";
-IOBUF PORT "rx_data[0]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[1]" SITE "H2";
-IOBUF PORT "rx_data[1]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[2]" SITE "K2";
-IOBUF PORT "rx_data[2]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[3]" SITE "L2";
-IOBUF PORT "rx_data[3]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[4]" SITE "H6";
-IOBUF PORT "rx_data[4]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[5]" SITE "K6";
-IOBUF PORT "rx_data[5]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[5]" IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # Input link 1, bank 6
 LOCATE COMP "rx_clk[1]" SITE "P5";
-IOBUF PORT "rx_clk[1]" IO_TYPE=LVDS;
+IOBUF PORT "rx_clk[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "rx_clk[1]" 240 MHZ;
 LOCATE COMP "rx_data[6]" SITE "R4";
-IOBUF PORT "rx_data[6]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[6]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[7]" SITE "U4";
-IOBUF PORT "rx_data[7]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[7]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[8]" SITE "P2";
-IOBUF PORT "rx_data[8]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[8]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[9]" SITE "N1";
-IOBUF PORT "rx_data[9]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[9]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[10]" SITE "R1";
-IOBUF PORT "rx_data[10]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[10]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[11]" SITE "T1";
-IOBUF PORT "rx_data[11]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[11]" IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # Input link 2, bank 2
 LOCATE COMP "rx_clk[2]" SITE "N27";
-IOBUF PORT "rx_clk[2]" IO_TYPE=LVDS;
+IOBUF PORT "rx_clk[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "rx_clk[2]" 240 MHZ;
 LOCATE COMP "rx_data[12]" SITE "F31";
-IOBUF PORT "rx_data[12]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[12]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[13]" SITE "H31";
-IOBUF PORT "rx_data[13]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[13]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[14]" SITE "K31";
-IOBUF PORT "rx_data[14]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[14]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[15]" SITE "L31";
-IOBUF PORT "rx_data[15]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[15]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[16]" SITE "H27";
-IOBUF PORT "rx_data[16]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[16]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[17]" SITE "K27";
-IOBUF PORT "rx_data[17]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[17]" IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # Input link 3, bank 3
 LOCATE COMP "rx_anchor" SITE "F30";
 IOBUF PORT "rx_anchor" IO_TYPE=LVCMOS25 PULLMODE=DOWN;
 LOCATE COMP "rx_clk[3]" SITE "P28";
-IOBUF PORT "rx_clk[3]" IO_TYPE=LVDS;
+IOBUF PORT "rx_clk[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "rx_clk[3]" 240 MHZ;
 LOCATE COMP "rx_data[18]" SITE "R29";
-IOBUF PORT "rx_data[18]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[18]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[19]" SITE "U29";
-IOBUF PORT "rx_data[19]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[19]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[20]" SITE "P31";
-IOBUF PORT "rx_data[20]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[20]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[21]" SITE "N32";
-IOBUF PORT "rx_data[21]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[21]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[22]" SITE "R32";
-IOBUF PORT "rx_data[22]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[22]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data[23]" SITE "T32";
-IOBUF PORT "rx_data[23]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data[23]" IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # Output link 0, bank 6
 LOCATE COMP "tx_clk[0]" SITE "Y7";

@@ -51,7 +51,8 @@ Port          Ball    Bank Pin function     Frequency Use
 ============= ======= ==== ================ ========= ==================================
 
 Every LVDS port is placed on the A ball of its pair with ``IO_TYPE=LVDS``, and
-the B ball named after the slash is its complement.
+the B ball named after the slash is its complement. Every LVDS input also has
+``DIFFRESISTOR=100`` (see `Input termination`_).
 
 LVDS links
 ----------
@@ -75,6 +76,23 @@ the clock pin, so the bank's edge clock reaches every lane. The general
 routing clock pairs next to the clock pins (N3, R6, N30, R27) are left free.
 The output links take the pairs at the far end of banks 6 and 3, away from the
 input lanes.
+
+Input termination
+-----------------
+
+Each of the 29 LVDS inputs (``clk_dist``, ``rx_clk[0:3]`` and
+``rx_data[0:23]``) is terminated inside the device by a 100 Ω differential
+resistor, which ``DIFFRESISTOR=100`` on its ``IOBUF`` line switches on. The
+Trellis database has this setting only for the PIOs of the left and right
+banks (2, 3, 6 and 7), on the true ball of each pair, and every LVDS input of
+the plan sits on the A ball of a pair there. The board therefore needs no
+termination resistor on these inputs. You must not add one, because a second
+100 Ω across the pair halves the termination.
+
+A port can instead be terminated on the board, by a row (port and ball) in
+``constraints/lvds_board_termination.csv`` in place of the attribute. That
+list is empty. The output links are terminated at the receiver on the far
+board.
 
 Single-ended pins
 -----------------
@@ -130,7 +148,13 @@ port list of ``rtl/top/ff_top.sv``, and exits non-zero on any of these:
 * a bank with two VCCIO needs, or whose ``BANK`` line is missing or disagrees,
 * a top-level port without a ball or I/O type, or a constraint on no port,
 * a line of the constraints file that it cannot parse,
-* an LVDS bank whose pair count differs from the table above.
+* an LVDS bank whose pair count differs from the table above,
+* an LVDS input with neither ``DIFFRESISTOR=100`` nor a row in
+  ``constraints/lvds_board_termination.csv``, or with both,
+* a ``DIFFRESISTOR`` of another value, on a port that is not an LVDS input, or
+  on a ball whose PIO has no such setting in the Trellis database,
+* a board termination row for a port that is not an LVDS input or on another
+  ball than its ``LOCATE``.
 
 With ``--freeze`` it also compares every port's ball, bank, I/O type, VCCIO and
 pin function with ``constraints/pins_frozen.csv`` and fails on any change. The
@@ -140,7 +164,11 @@ both with::
     make pins
 
 Each of these faults is planted by ``tb/unit/top/pin_cases.py``, which is part
-of ``tb/unit/top/run.sh``.
+of ``tb/unit/top/run.sh``, and the termination faults by
+``tests/test_pins_termination.py``. That test also places the 29 LVDS inputs
+alone on their balls with nextpnr, packs and unpacks the bitstream, and
+requires the 100 Ω setting in the configuration tile of each of them and in
+no other.
 
 Edge clocks and gearing
 -----------------------

@@ -429,3 +429,28 @@ Every one of the eleven CI cases passes the four-state run, in 11 to 13
 minutes each with the cases side by side (``runs/icarus-all-cases.md``). The
 netlist run is two-state, so it sets the SRAM drive-enable probe to zero, and
 it takes the DELAYG and tristate cell models of ``tb/sim``.
+
+Flow checks
+-----------
+
+Two checks of the constraints and the place-and-route flow have tests of their
+own in ``tests/``, which ``make test`` runs.
+
+================================ =============================================================
+Check                            Test
+================================ =============================================================
+LVDS input termination in        ``tests/test_pins_termination.py`` plants missing, doubled
+``make pins``                    and misplaced terminations, and finds the 100 Ω setting of
+                                 all 29 inputs in a bitstream packed from them alone
+Seed verdict                     ``tests/test_pnr_verdict.py`` judges made-up seed folders
+(``flow/pnr_verdict.py``) of     with each failure alone, and runs both targets with
+``make pnr`` and                 stand-ins for synthesis and ``flow/pnr.sh``
+``make pnr-seeds``
+================================ =============================================================
+
+The verdict fails a seed unless its recorded exit status is zero, the routed
+report meets every clock, the hold check ends with ``hold: PASS``, the
+crossing check reports no problem and ``ff_top.bit`` exists, each newer than
+the routed report. A missing file fails its check. ``make pnr-seeds`` passes
+only when the committed seed and at least one of the three others pass, and it
+lists all four.

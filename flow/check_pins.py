@@ -49,6 +49,8 @@ IO_VCCIO = {"LVCMOS25": 2.5, "LVCMOS33": 3.3, "LVDS": 2.5}
 
 FROZEN_FIELDS = ["port", "ball", "bank", "io_type", "vccio", "clock_function"]
 
+BOARD_TERMINATION_FIELDS = ["port", "ball"]
+
 
 class PinError(Exception):
     pass
@@ -77,7 +79,7 @@ def load_package(iodb_path):
 
 
 def parse_lpf(path):
-    locate, iotype, freq, bank_vccio = {}, {}, {}, {}
+    locate, iotype, freq, bank_vccio, attributes = {}, {}, {}, {}, {}
     errors = []
     text = Path(path).read_text()
     for number, raw in enumerate(text.splitlines(), 1):
@@ -94,6 +96,7 @@ def parse_lpf(path):
         m = re.fullmatch(r'IOBUF\s+PORT\s+"([^"]+)"\s+(.*);', line)
         if m:
             attrs = dict(a.split("=", 1) for a in m.group(2).split())
+            attributes.setdefault(m.group(1), {}).update(attrs)
             if "IO_TYPE" not in attrs:
                 errors.append(f"{where}: IOBUF without IO_TYPE")
             else:
@@ -113,7 +116,52 @@ def parse_lpf(path):
         if re.fullmatch(r"SYSCONFIG\s+.*;", line):
             continue
         errors.append(f"{where}: unparsed line: {raw.strip()}")
-    return locate, iotype, freq, bank_vccio, errors
+    return locate, iotype, freq, bank_vccio, attributes, errors
+
+
+def termination_sites(iodb_path):
+    """Sites (row, column, PIO) whose configuration tile has the 100 ohm input termination."""
+    device = Path(iodb_path).parent
+    tiledata = device.parent / "tiledata"
+    grid = json.loads((device / "tilegrid.json").read_text())
+    types_at = {}
+    for name, tile in grid.items():
+        m = re.search(r"R(\d+)C(\d+)", name.split(":")[0])
+        if not m:
+            raise PinError(f"tile name {name} has no location")
+        types_at.setdefault((int(m.group(1)), int(m.group(2))), set()).add(tile["type"])
+
+    settings = {}
+
+    def has_setting(tile_type, pio):
+        if tile_type not in settings:
+            text = (tiledata / tile_type / "bits.db").read_text()
+            found = set()
+            for block in re.findall(r"^\.config_enum PIO([A-D])\.DIFFRESISTOR \S+\n((?:.+\n)*)", text, flags=re.M):
+                if any(line.split()[0] == "100" for line in block[1].splitlines()):
+                    found.add(block[0])
+            settings[tile_type] = found
+        return pio in settings[tile_type]
+
+    def supported(row, col, pio, side):
+        # Look where nextpnr writes the setting, one row below the PIO on the left and right sides
+        where = (row + 1, col) if side else (row, col + (pio == "B"))
+        return any(has_setting(t, pio) for t in types_at.get(where, ()))
+
+    return supported
+
+
+def read_board_termination(path):
+    lines = [l for l in Path(path).read_text().splitlines() if l.strip() and not l.startswith("#")]
+    reader = csv.DictReader(lines)
+    if reader.fieldnames != BOARD_TERMINATION_FIELDS:
+        raise PinError(f"{path}: header {reader.fieldnames}, expected {BOARD_TERMINATION_FIELDS}")
+    board = {}
+    for row in reader:
+        if row["port"] in board:
+            raise PinError(f"{path}: port {row['port']} listed twice")
+        board[row["port"]] = row["ball"]
+    return board
 
 
 def parse_top_ports(path):
@@ -173,7 +221,7 @@ def port_key(port):
     return (m.group(1), int(m.group(2))) if m else (port, -1)
 
 
-def check(lpf, iodb, top):
+def check(lpf, iodb, top, board_path):
     failures = []
     fail = failures.append
 
@@ -182,7 +230,7 @@ def check(lpf, iodb, top):
     print(f"  {len(balls)} bonded balls")
 
     print(f"reading constraints {lpf}")
-    locate, iotype, freq, bank_vccio, errors = parse_lpf(lpf)
+    locate, iotype, freq, bank_vccio, attributes, errors = parse_lpf(lpf)
     failures.extend(errors)
     print(f"  {len(locate)} located ports, {len(bank_vccio)} bank voltages")
 
@@ -281,6 +329,43 @@ def check(lpf, iodb, top):
         if got != expected:
             fail(f"bank {bank}: {got} LVDS pairs used, pin plan has {expected}")
 
+    print(f"checking LVDS input termination against {board_path}")
+    board = read_board_termination(board_path)
+    supported = termination_sites(iodb)
+    on_die, on_board = [], []
+    for port in sorted(locate, key=port_key):
+        ball = locate[port]
+        value = attributes.get(port, {}).get("DIFFRESISTOR")
+        lvds_input = iotype.get(port) == "LVDS" and ports.get(port) == "input"
+        if not lvds_input:
+            if value is not None:
+                fail(f"{port}: DIFFRESISTOR on a port that is not an LVDS input")
+            if port in board:
+                fail(f"{port}: listed for board termination but not an LVDS input")
+            continue
+        if ball not in balls:
+            continue
+        if value is not None and value != "100":
+            fail(f"{port}: DIFFRESISTOR={value}, only 100 terminates the input")
+        info = balls[ball]
+        if value == "100":
+            on_die.append(port)
+            if not supported(info["row"], info["col"], info["pio"], info["col"] in (0, max_col)):
+                fail(f"{port}: DIFFRESISTOR=100 on ball {ball} (bank {info['bank']}), "
+                     f"whose PIO has no input termination")
+        if port in board:
+            on_board.append(port)
+            if board[port] != ball:
+                fail(f"{port}: board termination listed at ball {board[port]}, port is on {ball}")
+        if value == "100" and port in board:
+            fail(f"{port}: terminated both on the die and on the board")
+        elif value != "100" and port not in board:
+            fail(f"{port}: LVDS input without termination, needs DIFFRESISTOR=100 "
+                 f"or a row in {board_path}")
+    for port in sorted(set(board) - set(locate), key=port_key):
+        fail(f"{port}: listed for board termination but not located")
+    print(f"  {len(on_die)} LVDS inputs terminated on the die, {len(on_board)} on the board")
+
     return failures, build_table(locate, iotype, balls, bank_vccio)
 
 
@@ -323,6 +408,8 @@ def main():
     parser.add_argument("--lpf", default=str(ROOT / "constraints/ff_top.lpf"))
     parser.add_argument("--iodb", default=DEFAULT_IODB)
     parser.add_argument("--top", default=str(ROOT / "rtl/top/ff_top.sv"))
+    parser.add_argument("--board-termination", default=str(ROOT / "constraints/lvds_board_termination.csv"),
+                        help="LVDS inputs terminated by a resistor on the board")
     frozen = str(ROOT / "constraints/pins_frozen.csv")
     mode = parser.add_mutually_exclusive_group()
     mode.add_argument("--freeze", nargs="?", const=frozen, metavar="CSV",
@@ -332,7 +419,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        failures, rows = check(args.lpf, args.iodb, args.top)
+        failures, rows = check(args.lpf, args.iodb, args.top, args.board_termination)
         if args.freeze:
             failures += compare_frozen(rows, args.freeze)
     except (OSError, ValueError, KeyError, PinError) as error:
