@@ -36,8 +36,8 @@ Full-size results, outside CI:
 
 | Command | Result |
 | --- | --- |
-| `make pnr` | place and route on the committed seed, with the hold and crossing checks, report in `build/pnr-7` |
-| `make pnr-seeds` | the committed seed and three others side by side |
+| `make pnr` | place and route on the committed seed, with the hold and crossing checks and the seed verdict of `flow/pnr_verdict.py`, report in `build/pnr-7` |
+| `make pnr-seeds` | the committed seed and three others side by side; it fails unless the committed seed and at least one other each exit with status 0, meet every clock, pass hold, show no crossing problem and pack a bitstream, and it lists all four in `build/pnr-seeds.txt` |
 | `make ooc` | out-of-context timing of every processing unit |
 | `make efficiency` | efficiency and load figures on 10,000 generated events |
 | `make model` | Murphi model checks of the host protocol (needs `rumur`) |
@@ -65,7 +65,7 @@ the same way; the commits after it change only run records and documents.
 | Scan engine load under 75% | 35.1% | `runs/models-efficiency.md` |
 | Fit and scorer load under 75% | 55.8% each | `runs/models-efficiency.md` |
 | Host protocol model-checked before the MAC RTL | rules pass, three earlier rule sets fail | `runs/murphi.md` |
-| Pins on the device's balls, LVDS on A/B pairs, clocks on their pins, frozen | `make pins` passes, 139 ports | `runs/pins-check.md`, CI |
+| Pins on the device's balls, LVDS on A/B pairs, clocks on their pins, every LVDS input terminated on the die (`DIFFRESISTOR=100`), frozen | `make pins` passes, 139 ports, 29 inputs terminated | `runs/pins-check.md`, CI |
 | The whole image packs for the LFE5U-85F | 83,306 of 83,640 LUT positions (99.6%), 203 of 208 block RAMs, 148 of 156 multipliers | `runs/ci-cb374c2.md` |
 | Relock within 100 µs of a 10 µs clock stop, no stale stub | 9.3 µs at the pins; case `clock_stop` passes in CI | `runs/tb-ci-third.md`, `runs/ooc-rx.md`, CI |
 | Output frame 456 to 600 transmit cycles after the last input word | every frame of the CI cases and of 2,995 rate slots | CI, `runs/signoff-00edfda.md` |
@@ -90,7 +90,8 @@ the same way; the commits after it change only run records and documents.
    stopped (`runs/pnr-full-00edfda.md`). The image must lose about a tenth of
    its logic before a full-size run is worth starting. No timing, hold, seed
    or routed crossing figure exists for the whole image, no clock is closed on
-   the device and no bitstream packs from it. The largest units are the four fit engines (6,414 each,
+   the device and no bitstream packs from it, so `make pnr-seeds`, and with it
+   `make results`, fails its verdict. The largest units are the four fit engines (6,414 each,
    `runs/ooc-fit-r4.md`) and the dispatcher (26,871, `runs/area-map.md`).
 2. **Dispatcher timing.** The dispatcher reaches 49 to 50 MHz out of context
    against 120 MHz (`runs/area-map.md`). The worst path runs from the walk's
