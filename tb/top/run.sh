@@ -131,18 +131,28 @@ fi
 for name in $CASES; do rm -f "$WORK/$name.verdict"; done
 printf '%s\n' $CASES | FF_RUN_BIN="$BIN" xargs -P "${FF_CASE_JOBS:-4}" -I{} env FF_RUN_ONE={} sh tb/top/run.sh
 
-# Count the verdicts, a missing one as a failure
+# Count the verdicts, a missing one as a failure, each held against the known-failure list
+list=tests/cases/known_failures.txt
 passed=0
 failed=0
+missed=0
 for name in $CASES; do
   verdict=$(cat "$WORK/$name.verdict" 2>/dev/null || echo missing)
-  if [ "$verdict" = pass ]; then
+  known=$(awk -v n="case-$name" '$1 == n { $1 = ""; sub(/^ /, ""); print; exit }' "$list" 2>/dev/null)
+  if [ "$verdict" = pass ] && [ -z "$known" ]; then
     passed=$((passed + 1))
+  elif [ "$verdict" = pass ]; then
+    echo "case $name: UNEXPECTED PASS, remove case-$name from $list"
+    failed=$((failed + 1))
+  elif [ "$verdict" = fail ] && [ -n "$known" ]; then
+    echo "case $name: KNOWN MISS: $known"
+    missed=$((missed + 1))
   else
     [ "$verdict" = missing ] && echo "case $name: FAIL, no verdict"
     failed=$((failed + 1))
   fi
 done
 
+[ "$missed" -gt 0 ] && echo "$missed listed known misses"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
