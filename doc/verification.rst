@@ -180,7 +180,9 @@ itself from the event number in ``expect.txt``.
 
 The testbench also checks the input vectors. Every input frame must have a
 good CRC, except the frames that a ``crc_error`` action names, which must have
-a bad one.
+a bad one. Every header must carry the event number of its slot in
+``expect.txt``, except the frames that a ``wrong_event`` action names, which
+must carry that action's number.
 
 Scenario file
 -------------
@@ -229,6 +231,8 @@ Key and fields              Meaning
                             sides of the slot wrap, then the align command
 ``phase_write SLOT``        PHASE writes that set the phase and event number
                             that the align command would set, instead of it
+``align_after SLOT LINK N`` align command ``N`` transmit cycles (0 to 287)
+                            after the end of ``LINK``'s trailer in ``SLOT``
 ``start SLOT``              start the run, ``SLOT`` is the first accepted event
 ``stop SLOT``               stop the run, ``SLOT`` is the first event not
                             accepted
@@ -259,7 +263,11 @@ holds the value) plus its link's skew against the latest link, within one
 cycle, and ``TIMER`` must read the latest trailer's event number in mid-slot.
 A ``phase_write`` first shifts the latest trailer to position ``TRAILER_LAG``
 and then writes the event number difference that ``TIMER`` shows in
-mid-slot, and the same checks follow.
+mid-slot, and the same checks follow. An ``align_after`` reads the positions
+in the middle of the slot before ``SLOT``, while every trailer is seen, and
+then writes the command at its set time, so that a bad frame just before it
+does not change the expected choice. The checks after the command are those
+of ``align``.
 
 Faults and resets
 ~~~~~~~~~~~~~~~~~
@@ -270,6 +278,10 @@ Key and fields                                  Meaning
 ``crc_error SLOT LINK``                         the frame of ``LINK`` in
                                                 ``SLOT`` carries a bad CRC in
                                                 the link file, sent as it is
+``wrong_event SLOT LINK NUMBER``                the frame of ``LINK`` in
+                                                ``SLOT`` carries event number
+                                                ``NUMBER`` in its header, with
+                                                a good CRC
 ``clock_stop LINK SLOT WORD DURATION_NS PS``    clock and data of ``LINK`` held
                                                 low from word ``WORD`` of its
                                                 frame in ``SLOT`` for
@@ -298,6 +310,11 @@ a transfer in the first cycle after a processing reset ends. The output frames a
 keep the release cycle, and their content is checked by the expectation
 modes. Each case starts with a board reset and an ``IDENT`` read that is
 pending across its release.
+
+Around a processing or input link reset the testbench reads ``LOCK`` just
+before the reset and then polls it until every link that was locked reads
+locked again, which must happen within 100 µs of the release. During an
+input link reset no other link may lose lock.
 
 Cases
 -----
@@ -328,6 +345,18 @@ Case                What it checks
                     the align command
 ``stop_restart``    stop, a table write refused during the drain, configure,
                     a table load, restart, every frame as expected
+``wrong_event``     after a good frame of event *s*, a frame of the same link
+                    numbered *s*, *s* + 4 or *s* - 4 in the next slot, which
+                    empties only its own sector
+``align_bad_crc``   one bad frame of the latest link, then the align command
+                    220 cycles after its last good trailer, which must still
+                    choose that link
+``drop_count``      eight events of 70-stub candidates on layer 0, 2112 dropped
+                    stubs counted exactly
+``link_reset``      a 1 µs reset of input link 1 in a run, its lock loss and
+                    relock counted
+``proc_relock``     a processing reset in a run, the lock loss and relock of
+                    every link counted
 ``rate``            3000 slots of generated events, outside CI
 =================== ===========================================================
 

@@ -125,6 +125,8 @@ RECIPES = {
                    pt=None),
     # twenty clean tracks in sectors 0 and 1, five in sectors 2 and 3
     "imbalance": dict(sectors=[[SIX] * 10, [SIX] * 10, [SIX] * 3, [SIX] * 2], pt=20.0),
+    # one full frame per sector, a candidate of 70 stubs on layer 0 that keeps 4 of them
+    "layer0_flood": dict(sectors=[[[70, 0, 0, 0, 0, 0]]] * 4),
 }
 
 

@@ -21,12 +21,15 @@ OUTPUT_SLOTS = 5            # slots from an event's input frames to the end of i
 DEFAULT_RELOCK_SLOTS = 84   # 100 us of relock time, in slots
 DEFAULT_RESET_SETTLE = 2
 DEFAULT_RESET_RELOCK = 16   # slots after the settle window in which links may still relock
-RUN_KEYS = {"align", "align_wrap", "phase_write", "start", "stop", "write", "load"}
+CLOSE_TX = 32               # close at processing cycle 24, in transmit cycles after E
+RX_DOMAINS = ("rx0", "rx1", "rx2", "rx3")
+RUN_KEYS = {"align", "align_wrap", "phase_write", "align_after", "start", "stop", "write", "load"}
 LINK_KEYS = {"skew", "link_phase", "lane_skew", "wander", "link_off"}
-FAULT_KEYS = {"crc_error", "clock_stop", "reset"}
+FAULT_KEYS = {"crc_error", "clock_stop", "reset", "wrong_event"}
 FIELD_COUNTS = {"skew": 2, "link_phase": 2, "lane_skew": 3, "wander": 4, "link_off": 1,
-                "align": 1, "align_wrap": 1, "phase_write": 1, "start": 1, "stop": 1,
-                "write": 4, "load": 2, "crc_error": 2, "clock_stop": 5, "reset": 4}
+                "align": 1, "align_wrap": 1, "phase_write": 1, "align_after": 3, "start": 1,
+                "stop": 1, "write": 4, "load": 2, "crc_error": 2, "clock_stop": 5, "reset": 4,
+                "wrong_event": 3}
 
 
 @dataclass
@@ -114,7 +117,7 @@ def plan_slots(case, actions):
         if key == "link_off":
             for plan in plans:
                 plan.present[int(args[0])] = False
-        elif key == "crc_error":
+        elif key in ("crc_error", "wrong_event"):
             slot, link = int(args[0]), int(args[1])
             plans[slot].present[link] = False
         elif key == "clock_stop":
@@ -130,6 +133,9 @@ def plan_slots(case, actions):
                     plans[s].relocking.add(link)
         elif key == "reset":
             domain, slot, word, cycles = args[0], int(args[1]), int(args[2]), int(args[3])
+            if domain in RX_DOMAINS:
+                plan_link_reset(plans, int(domain[2]), slot, word, cycles, reset_relock)
+                continue
             if domain != "proc":
                 raise ValueError(f"reset of {domain} has no expected frames in the model")
             end = SLOT_TX * slot + word + cycles * TX_PER_PROC
@@ -152,6 +158,43 @@ def plan_slots(case, actions):
                     plans[s].mode = "either"
                     plans[s].relocking |= relinking
     return plans, table_changes
+
+
+def plan_link_reset(plans, link, slot, word, cycles, relock):
+    """Sector presence around a reset of one input link, taking the link as unskewed."""
+    begin = SLOT_TX * slot + word
+    end = begin + cycles
+
+    # Refuse a reset next to a close, where the first event that it empties is not known
+    distance = (begin - CLOSE_TX) % SLOT_TX
+    if min(distance, SLOT_TX - distance) < 16:
+        raise ValueError(f"reset of link {link} starts within 16 cycles of a close")
+
+    # Empty the sector from the first close after the reset starts to the first whole frame after
+    # the release, because the link locks on its second good frame at the earliest
+    first = (begin - CLOSE_TX) // SLOT_TX
+    last = math.ceil(end / SLOT_TX)
+    for s in range(first, min(len(plans), last + 1)):
+        plans[s].present[link] = False
+    for s in range(last + 1, min(len(plans), last + 1 + relock)):
+        if plans[s].mode == "exact":
+            plans[s].mode = "either"
+            plans[s].relocking.add(link)
+
+
+def wrong_event_frames(case, actions):
+    """Header event number of every frame that a wrong_event action names, by slot and link."""
+    frames = {}
+    for key, args in actions:
+        if key != "wrong_event":
+            continue
+        slot, link, number = int(args[0]), int(args[1]), int(args[2])
+        if not 0 < slot < case["slots"] - 1 or not 0 <= link < 4 or not 0 <= number < 256:
+            raise ValueError(f"wrong_event {' '.join(args)}: slot, link or number out of range")
+        if number == event_number(case, slot):
+            raise ValueError(f"wrong_event {' '.join(args)}: the number is the slot's own")
+        frames[(slot, link)] = number
+    return frames
 
 
 def table_sets(case, table_changes, folder):
@@ -215,10 +258,35 @@ EVENT_COUNTERS = ("dropped_stubs", "capped_candidates", "truncated_candidates", 
                   "sent_on_link1", "wrong_event", "dispatcher_fault", "lost_tracks", "stale_tracks")
 
 
-def expected_counters(actions, totals, events_exact, crc_errors, links_off):
+def reset_lock_counts(actions, links_off):
+    """Lock lost and locked counts of every link, each reset finding every link that is on locked."""
+    if any(key == "clock_stop" for key, _ in actions):
+        raise ValueError("lock counts of a case with both a reset and a clock stop are not modelled")
+    lost = [0] * 4
+    for key, args in actions:
+        if key != "reset":
+            continue
+        if args[0] == "proc":
+            hit = range(4)
+        elif args[0] in RX_DOMAINS:
+            hit = [int(args[0][2])]
+        else:
+            raise ValueError(f"reset of {args[0]}: lock counts not modelled")
+        for link in hit:
+            if link not in links_off:
+                lost[link] += 1
+    result = []
+    for link in range(4):
+        off = link in links_off
+        result.append((f"link{link}_lock_lost", lost[link]))
+        result.append((f"link{link}_locked", 0 if off else 1 + lost[link]))
+    return result
+
+
+def expected_counters(actions, totals, events_exact, crc_errors, links_off, lock_counts=False):
     """Counter totals that the case fixes exactly, as (name, value) pairs."""
     if any(key == "reset" for key, _ in actions):
-        return []
+        return reset_lock_counts(actions, links_off) if lock_counts else []
     stopped = {int(args[0]) for key, args in actions if key == "clock_stop"}
     result = []
     for link in range(4):
@@ -256,6 +324,7 @@ def write_vectors(case, folder, progress=True):
     kinds = slot_events(case)
     crc_errors = {(int(a[0]), int(a[1])) for k, a in actions if k == "crc_error"}
     links_off = {int(a[0]) for k, a in actions if k == "link_off"}
+    wrong_numbers = wrong_event_frames(case, actions)
 
     link_files = [open(os.path.join(folder, f"link{k}.hex"), "w") for k in range(4)]
     out_files = [open(os.path.join(folder, f"out{k}.hex"), "w") for k in range(2)]
@@ -272,7 +341,8 @@ def write_vectors(case, folder, progress=True):
 
         # Write the input frames
         for link in range(4):
-            words = build_link_frame(number, [c.stubs for c in event.sectors[link]])
+            words = build_link_frame(wrong_numbers.get((slot, link), number),
+                                     [c.stubs for c in event.sectors[link]])
             if (slot, link) in crc_errors:
                 words[143] ^= 0x0001
             link_files[link].write(hex_lines(words, 6))
@@ -294,6 +364,10 @@ def write_vectors(case, folder, progress=True):
             counters["bad_frames"] = sum(1 for link in range(4)
                                          if (slot, link) in crc_errors and link not in links_off)
             counters["unlocked_sectors"] = len(links_off)
+            wrong = sum(1 for link in range(4)
+                        if (slot, link) in wrong_numbers and link not in links_off)
+            counters["wrong_event"] = wrong
+            counters["missing_frames"] = wrong
             if plan.mode == "either":
                 alt_sectors = [None if k in plan.relocking else s for k, s in enumerate(sectors)]
                 alt_result = process_event(number, alt_sectors, table)
@@ -318,7 +392,8 @@ def write_vectors(case, folder, progress=True):
     with open(os.path.join(folder, "trace.jsonl"), "w") as handle:
         handle.writelines(traces)
     with open(os.path.join(folder, "counters.txt"), "w") as handle:
-        for name, value in expected_counters(actions, totals, exact_counters, crc_errors, links_off):
+        for name, value in expected_counters(actions, totals, exact_counters, crc_errors, links_off,
+                                             case.get("lock_counts", False)):
             handle.write(f"{name} {value}\n")
     write_table_file(os.path.join(folder, "tables.txt"), sets[0].writes())
     with open(os.path.join(folder, "scenario.txt"), "w") as handle:

@@ -378,6 +378,23 @@ module tb_top;
         action_word[num_actions] = b;
         action_arg[num_actions] = c;
         if (good) num_actions++;
+      end else if (key == "align_after") begin
+        code = fields == 4 ? $sscanf(line, "%s %d %d %d", key, a, b, c) : 0;
+        good = code == 4 && a >= 1 && a < num_slots && b >= 0 && b < 4 && c >= 0 && c < 288;
+        action_slot[num_actions] = a;
+        action_link[num_actions] = b;
+        action_arg[num_actions] = c;
+        if (good) begin
+          align_pending = 1'b1;
+          num_actions++;
+        end
+      end else if (key == "wrong_event") begin
+        code = fields == 4 ? $sscanf(line, "%s %d %d %d", key, a, b, c) : 0;
+        good = code == 4 && a >= 0 && a < num_slots && b >= 0 && b < 4 && c >= 0 && c < 256;
+        action_slot[num_actions] = a;
+        action_link[num_actions] = b;
+        action_arg[num_actions] = c;
+        if (good) num_actions++;
       end else good = 1'b0;
       if (!good) begin
         fail($sformatf("%0s:%0d: cannot parse '%s'", path, lineno, line));
@@ -443,6 +460,27 @@ module tb_top;
         end
       end
     if (bad == 0) $display("vectors: every input frame CRC agrees with the scenario");
+  endtask
+
+  // Check every input frame's event number against expect.txt and the wrong_event actions
+  task automatic check_input_events();
+    logic [23:0] word;
+    logic [7:0] number, want;
+    int bad = 0;
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < num_slots; s++) begin
+        word = link_word(k, s * 144);
+        for (int l = 2; l < 6; l++) number[2 * (l - 2) +: 2] = word[4 * l +: 2];
+        want = frames.event_num[s];
+        for (int i = 0; i < num_actions; i++)
+          if (action_key[i] == "wrong_event" && action_slot[i] == s && action_link[i] == k)
+            want = 8'(action_arg[i]);
+        if (number != want) begin
+          fail($sformatf("vectors: link %0d slot %0d header event %0d, scenario says %0d", k, s, number, want));
+          bad++;
+        end
+      end
+    if (bad == 0) $display("vectors: every input frame event number agrees with the scenario");
   endtask
 
   function automatic logic [23:0] link_word(input int k, input int i);
@@ -615,6 +653,97 @@ module tb_top;
                      trailer_event[latest]));
   endtask
 
+  // End of one link's trailer of a slot at the pins, from its schedule
+  function automatic real link_trailer(input int k, input int slot);
+    case (k)
+      0: return link[0].tx.trailer_end(slot, 1'b1);
+      1: return link[1].tx.trailer_end(slot, 1'b1);
+      2: return link[2].tx.trailer_end(slot, 1'b1);
+      default: return link[3].tx.trailer_end(slot, 1'b1);
+    endcase
+  endfunction
+
+  // Align command a set number of transmit cycles after one link's trailer. The positions are
+  // read in the slot before, so that a link whose last trailer was bad still counts for the
+  // expected choice.
+  task automatic do_align_after(input int index);
+    int k = action_link[index];
+    int slot = action_slot[index];
+    real when = link_trailer(k, slot) + real'(action_arg[index]) * TX_PERIOD;
+    real read_time = latest_trailer(slot - 1) + 60.0 * TX_PERIOD;
+    int latest;
+    logic [31:0] value;
+
+    // Find the latest link while every trailer is seen
+    wait_locked("align_after");
+    if ($realtime > read_time) begin
+      fail($sformatf("align_after: links locked only after slot %0d, too late for the positions", slot - 1));
+      aligned = 1'b1;
+      return;
+    end
+    wait_until(read_time);
+    read_positions("align_after");
+    latest = latest_link();
+
+    // Write the command at its offset
+    wait_until(when);
+    bus_write(REG_COMMAND, CMD_ALIGN, 1'b0, "align_after");
+    $display("align_after: command taken %0.1f transmit cycles after the trailer of link %0d in slot %0d",
+             (host.accept_time - link_trailer(k, slot)) / TX_PERIOD, k, slot);
+    wait_align_done("align_after", value);
+    if (!value[ALIGN_DONE] || value[ALIGN_FAILED])
+      fail($sformatf("align_after: ALIGN reads %08h, not done", value));
+    if (int'(value[5:4]) != latest)
+      fail($sformatf("align_after: chose link %0d, the latest trailer is on link %0d", value[5:4], latest));
+    else $display("align_after: ALIGN reads %08h, link %0d chosen", value, latest);
+    aligned = 1'b1;
+
+    // Check the positions and the timer one slot later
+    wait_until(latest_trailer(next_slot()) + 60.0 * TX_PERIOD);
+    read_positions("after the align");
+    for (int j = 0; j < 4; j++)
+      if (!link_off[j] && !near(position[j], expected_position(j, latest)))
+        fail($sformatf("align_after: link %0d trailer position %0d, expected %0d", j, position[j],
+                       expected_position(j, latest)));
+    bus_read(REG_TIMER, value, "timer");
+    if (value[7:0] != trailer_event[latest])
+      fail($sformatf("align_after: timer event %0d in mid-slot, latest trailer event %0d", value[7:0],
+                     trailer_event[latest]));
+  endtask
+
+  // Reset a domain, and after a processing or input link reset wait for every link that was
+  // locked before it to lock again
+  task automatic reset_and_relock(input int index);
+    int bit_number = reset_bit(action_text[index]);
+    logic [3:0] locked_before, locked, held;
+    real release_time, limit;
+    if (bit_number != 0 && (bit_number < 2 || bit_number > 5)) begin
+      do_reset(index);
+      return;
+    end
+
+    // Read the lock status just before the reset
+    wait_until(slot_time(action_slot[index], action_word[index]) - 30.0 * TX_PERIOD);
+    read_locked(locked_before);
+    held = bit_number == 0 ? locked_before : locked_before & ~(4'b1 << (bit_number - 2));
+    do_reset(index);
+    release_time = $realtime;
+    limit = release_time + relock_max;
+
+    // Poll until every link is back, with the others never dropping
+    do begin
+      #(1.0e6);
+      read_locked(locked);
+      if (bit_number != 0 && (locked & held) != held)
+        fail($sformatf("%0s reset: another link lost lock (%b)", action_text[index], locked));
+    end while ((locked & locked_before) != locked_before && $realtime < limit);
+    if ((locked & locked_before) != locked_before)
+      fail($sformatf("%0s reset: links locked %b, %b before the reset, %0.1f us after the release",
+                     action_text[index], locked, locked_before, ($realtime - release_time) / 1.0e6));
+    else $display("%0s reset: links %b locked again within %0.1f us of the release", action_text[index],
+                  locked_before, ($realtime - release_time) / 1.0e6);
+  endtask
+
   // A time in the middle of a slot, where the timer snapshot and the trailer positions are settled
   function automatic real mid_slot_time();
     real t = latest_trailer(next_slot() - 1) + 60.0 * TX_PERIOD;
@@ -773,7 +902,8 @@ module tb_top;
       load_table({case_dir, "/", action_text[index]}, ok);
       if (ok) write_table(to_text($sformatf("slot %0d load %s", slot, action_text[index])));
     end else if (action_key[index] == "clock_stop") watch_relock(index);
-    else if (action_key[index] == "reset") do_reset(index);
+    else if (action_key[index] == "reset") reset_and_relock(index);
+    else if (action_key[index] == "align_after") do_align_after(index);
   endtask
 
   task automatic run_action_counted(input int index);
@@ -848,6 +978,7 @@ module tb_top;
       end
     if (!ok) finish_case();
     check_input_frames();
+    check_input_events();
     first_compared = -1;
     for (int s = num_slots - 1; s >= 0; s--) if (frames.mode[s] != 0) first_compared = s;
     $display("case %s: %0d slots, %0d table words, %0d actions, %0d counters", case_name, num_slots,
