@@ -293,6 +293,13 @@ Key and fields                                  Meaning
                                                 from word ``WORD`` of slot
                                                 ``SLOT`` for ``CYCLES`` cycles
                                                 of that domain's clock
+``write_reset SLOT ADDR DATA CYCLES``           in configure before the first
+                                                ``start``, a write of ``DATA``
+                                                to ``ADDR`` and ``RESET`` = 1
+                                                back to back in the middle of
+                                                ``SLOT``, the processing reset
+                                                held for ``CYCLES`` processing
+                                                cycles
 =============================================== ===============================
 
 For a ``clock_stop`` the testbench checks that the link's lock drops within
@@ -315,6 +322,14 @@ Around a processing or input link reset the testbench reads ``LOCK`` just
 before the reset and then polls it until every link that was locked reads
 locked again, which must happen within 100 µs of the release. During an
 input link reset no other link may lose lock.
+
+For a ``write_reset`` the host offers the ``RESET`` write in the cycle that
+carries the response of the first write, so the register bus takes it at the
+second edge after the first. Both writes must be accepted, and the case fails
+if the two edges are not exactly two apart. After the release the testbench
+waits until every link reads locked, which must happen before the next
+``start`` is due. The link counters are not compared in such a case, because
+every link relocks.
 
 Cases
 -----
@@ -357,6 +372,9 @@ Case                What it checks
                     relock counted
 ``proc_relock``     a processing reset in a run, the lock loss and relock of
                     every link counted
+``write_reset``     a tree leaf that every track reaches, written just before
+                    a processing reset in configure, grades every track of
+                    the run that follows
 ``rate``            3000 slots of generated events, outside CI
 =================== ===========================================================
 

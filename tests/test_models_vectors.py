@@ -105,3 +105,14 @@ def test_layer0_flood_drops_66_stubs_per_sector():
     assert counts["dropped_stubs"] == 4 * 66
     assert counts["capped_candidates"] == 4
     assert counts["no_work"] == 4
+
+
+def test_table_writes_leave_the_tables_they_start_from():
+    from models.ff.formats import TREE_BASE
+    from models.ff.tables import default_tables
+    base = default_tables()
+    before = list(base.forest[0].leaves)
+    written = base.apply([(TREE_BASE + 32, 0x40)])
+    assert written.forest[0].leaves[0] == 0x40
+    assert list(base.forest[0].leaves) == before
+    assert list(default_tables().forest[0].leaves) == before

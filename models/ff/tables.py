@@ -1,7 +1,7 @@
 # Host tables
 
 import math
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -75,7 +75,7 @@ class Tables:
                 fit_writes.append((address, data))
             elif 0x04000 <= address < 0x08000:
                 tree_writes.append((address, data))
-        forest = forest_from_writes(tree_writes, [t for t in self.forest])
+        forest = forest_from_writes(tree_writes, [replace(t) for t in self.forest])
         return Tables(geometry, windows, fit_model.apply_writes(self.fit, fit_writes), forest, z0_max)
 
 

@@ -12,7 +12,7 @@ import numpy as np
 from . import directed
 from .bitexact.model import process_event
 from .bitexact.output import nodata_frames
-from .formats import Window, build_link_frame, window_address
+from .formats import TREE_BASE, Window, build_link_frame, window_address
 from .tables import default_tables, read_table_file, write_table_file
 
 SLOT_TX = 144
@@ -23,13 +23,13 @@ DEFAULT_RESET_SETTLE = 2
 DEFAULT_RESET_RELOCK = 16   # slots after the settle window in which links may still relock
 CLOSE_TX = 32               # close at processing cycle 24, in transmit cycles after E
 RX_DOMAINS = ("rx0", "rx1", "rx2", "rx3")
-RUN_KEYS = {"align", "align_wrap", "phase_write", "align_after", "start", "stop", "write", "load"}
+RUN_KEYS = {"align", "align_wrap", "phase_write", "align_after", "start", "stop", "write", "load", "write_reset"}
 LINK_KEYS = {"skew", "link_phase", "lane_skew", "wander", "link_off"}
 FAULT_KEYS = {"crc_error", "clock_stop", "reset", "wrong_event"}
 FIELD_COUNTS = {"skew": 2, "link_phase": 2, "lane_skew": 3, "wander": 4, "link_off": 1,
                 "align": 1, "align_wrap": 1, "phase_write": 1, "align_after": 3, "start": 1,
                 "stop": 1, "write": 4, "load": 2, "crc_error": 2, "clock_stop": 5, "reset": 4,
-                "wrong_event": 3}
+                "wrong_event": 3, "write_reset": 4}
 
 
 @dataclass
@@ -94,6 +94,11 @@ def plan_slots(case, actions):
     for slot, key, args in events:
         if key in ("load",) or (key == "write" and args[3] == "ok"):
             pending_tables.append((key, args))
+        elif key == "write_reset":
+            # Only before the first start, where the processing reset meets no event
+            if any(p.accepted for p in plans):
+                raise ValueError("write_reset is modelled only before the first start")
+            pending_tables.append(("write", args[:3] + ["ok"]))
         elif key == "start":
             if pending_tables:
                 table_set += 1
@@ -215,6 +220,13 @@ def write_case_tables(case, folder):
     """Write the extra table files that the case's load actions name."""
     base = default_tables()
     for name, spec in case.get("table_files", {}).items():
+        if spec.get("kind") == "tree":
+            tree = TREE_BASE + 64 * spec["tree"]
+            node = (spec["feature"] << 16) | (spec["threshold"] & 0x7FFF)
+            writes = [(tree + n, node) for n in range(31)]
+            writes += [(tree + 32 + j, spec["leaf"] & 0xFF) for j in range(32)]
+            write_table_file(os.path.join(folder, name), writes)
+            continue
         if spec.get("kind") != "windows":
             raise ValueError(f"table file {name}: unknown kind")
         scale = spec["scale"]
@@ -391,9 +403,13 @@ def write_vectors(case, folder, progress=True):
         handle.writelines(expect)
     with open(os.path.join(folder, "trace.jsonl"), "w") as handle:
         handle.writelines(traces)
+    counters = expected_counters(actions, totals, exact_counters, crc_errors, links_off,
+                                  case.get("lock_counts", False))
+    if any(key == "write_reset" for key, _ in actions):
+        # The processing reset unlocks every link, so only the event counts are fixed
+        counters = [(name, value) for name, value in counters if not name.startswith("link")]
     with open(os.path.join(folder, "counters.txt"), "w") as handle:
-        for name, value in expected_counters(actions, totals, exact_counters, crc_errors, links_off,
-                                             case.get("lock_counts", False)):
+        for name, value in counters:
             handle.write(f"{name} {value}\n")
     write_table_file(os.path.join(folder, "tables.txt"), sets[0].writes())
     with open(os.path.join(folder, "scenario.txt"), "w") as handle:

@@ -68,7 +68,7 @@ if [ -n "${FF_RUN_ONE:-}" ]; then
   exit 0
 fi
 
-CI_CASES="average alternation heavy split imbalance crc_error clock_stop proc_reset drift align_wrap stop_restart wrong_event align_bad_crc drop_count link_reset proc_relock"
+CI_CASES="average alternation heavy split imbalance crc_error clock_stop proc_reset drift align_wrap stop_restart wrong_event align_bad_crc drop_count link_reset proc_relock write_reset"
 CASES=${*:-$CI_CASES}
 
 # Collect the sources, the stand-in top level only on request

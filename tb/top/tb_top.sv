@@ -395,6 +395,14 @@ module tb_top;
         action_link[num_actions] = b;
         action_arg[num_actions] = c;
         if (good) num_actions++;
+      end else if (key == "write_reset") begin
+        code = fields == 5 ? $sscanf(line, "%s %d %h %h %d", key, a, addr, data, b) : 0;
+        good = code == 5 && a >= 0 && a < num_slots && addr <= 32'hFFFFF && b > 0;
+        action_slot[num_actions] = a;
+        action_addr[num_actions] = addr;
+        action_data[num_actions] = data;
+        action_arg[num_actions] = b;
+        if (good) num_actions++;
       end else good = 1'b0;
       if (!good) begin
         fail($sformatf("%0s:%0d: cannot parse '%s'", path, lineno, line));
@@ -844,6 +852,38 @@ module tb_top;
     if (bit_number == 0) check_accepting("proc reset", 3);
   endtask
 
+  // Write a table word and set the processing reset at consecutive request edges, then release it
+  task automatic do_write_reset(input int index);
+    int slot = action_slot[index];
+    logic error_table, error_reset;
+    longint edge_table, edge_reset;
+    bit ok;
+    int next_start = -1;
+    wait_until(slot_time(slot, 72));
+    host.write_pair(action_addr[index][19:0], action_data[index], REG_RESET, 32'd1, error_table, error_reset,
+                    edge_table, edge_reset, ok);
+    if (!ok) fail($sformatf("write_reset %0d: a write of the pair timed out", slot));
+    if (ok && error_table) fail($sformatf("write_reset %0d: write %05h refused, expected accepted", slot,
+                                          action_addr[index][19:0]));
+    if (ok && error_reset) fail($sformatf("write_reset %0d: RESET write refused, expected accepted", slot));
+    if (ok && edge_reset - edge_table != 2)
+      fail($sformatf("write_reset %0d: RESET write taken %0d edges after the table write, expected 2", slot,
+                     edge_reset - edge_table));
+    $display("slot %0d: write %05h = %08h at edge %0d, RESET = 1 at edge %0d", slot, action_addr[index][19:0],
+             action_data[index], edge_table, edge_reset);
+
+    // Release the processing reset and wait for every link
+    #(real'(action_arg[index]) * 1.0e6 / 90.0);
+    bus_write(REG_RESET, 32'd0, 1'b0, "write_reset clear");
+    $display("write_reset %0d: processing reset cleared after %0d cycles", slot, action_arg[index]);
+    wait_locked("write_reset relock");
+    for (int i = 0; i < num_actions; i++)
+      if (action_key[i] == "start" && action_slot[i] > slot && (next_start < 0 || action_slot[i] < next_start))
+        next_start = action_slot[i];
+    if (next_start >= 0 && $realtime > latest_trailer(next_start - 1) + 72.0 * TX_PERIOD)
+      fail($sformatf("write_reset %0d: the links relocked after the start of slot %0d was due", slot, next_start));
+  endtask
+
   // Events must be accepted again within a number of slots
   task automatic check_accepting(input text_t what, input int slots);
     logic [31:0] value;
@@ -901,7 +941,8 @@ module tb_top;
       if (stopped) wait_configure("load", when);
       load_table({case_dir, "/", action_text[index]}, ok);
       if (ok) write_table(to_text($sformatf("slot %0d load %s", slot, action_text[index])));
-    end else if (action_key[index] == "clock_stop") watch_relock(index);
+    end else if (action_key[index] == "write_reset") do_write_reset(index);
+    else if (action_key[index] == "clock_stop") watch_relock(index);
     else if (action_key[index] == "reset") reset_and_relock(index);
     else if (action_key[index] == "align_after") do_align_after(index);
   endtask

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Top-level unit tests: slot timer, register block, crossings, PLLs, resets, pins
+# Top-level unit tests: slot timer, register block, crossings, PLLs, resets, lights, pins
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -10,28 +10,37 @@ cd "$root"
 passed=0
 failed=0
 
-# Build one testbench with Verilator and run it
-run_tb() {
+# Build one testbench with Verilator
+build_tb() {
   name=$1; shift
   echo "top: building $name"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
        --top-module "$name" --Mdir "$work/$name" -o sim "$@" > "$work/$name.build.log" 2>&1; then
     echo "top: FAIL $name does not build, see $work/$name.build.log"
     failed=$((failed + 1))
-    return
+    return 1
   fi
-  echo "top: running $name"
-  timeout 600 "$work/$name/sim" > "$work/$name.log" 2>&1
+}
+
+# Run a built testbench under a log name, with plusargs, and count its results
+run_sim() {
+  name=$1; log=$2; shift 2
+  echo "top: running $log"
+  timeout 600 "$work/$name/sim" "$@" > "$work/$log.log" 2>&1
   rc=$?
-  grep -E "^(PASS|FAIL)" "$work/$name.log"
-  p=$(grep -c "^PASS" "$work/$name.log")
-  f=$(grep -c "^FAIL" "$work/$name.log")
-  if [ "$rc" -ne 0 ] || [ "$p" -eq 0 ] || ! grep -q " passed, " "$work/$name.log"; then
-    echo "top: FAIL $name ended without its summary (exit $rc)"
+  grep -E "^(PASS|FAIL)" "$work/$log.log"
+  p=$(grep -c "^PASS" "$work/$log.log")
+  f=$(grep -c "^FAIL" "$work/$log.log")
+  if [ "$rc" -ne 0 ] || [ "$p" -eq 0 ] || ! grep -q " passed, " "$work/$log.log"; then
+    echo "top: FAIL $log ended without its summary (exit $rc)"
     f=$((f + 1))
   fi
   passed=$((passed + p))
   failed=$((failed + f))
+}
+
+run_tb() {
+  build_tb "$@" && run_sim "$1" "$1"
 }
 
 pkgs="rtl/pkg/ff_pkg.sv $(ls rtl/*/*_pkg.sv | grep -v rtl/pkg/ff_pkg.sv | tr '\n' ' ')"
@@ -51,6 +60,17 @@ if python3 tb/unit/top/make_stubs.py "$work/stubs"; then
 else
   echo "top: FAIL no unit stubs"
   failed=$((failed + 1))
+fi
+
+# Check the lights of the whole image with the distributed clock idle, flops starting at zero and at random
+packages=$(grep -l '^package ' rtl/*/*.sv | grep -v '^rtl/pkg/ff_pkg.sv$' | sort)
+modules=$(grep -L '^package ' rtl/*/*.sv | sort)
+if build_tb tb_led -j 2 --x-initial unique -Wno-MULTIDRIVEN rtl/pkg/ff_pkg.sv $packages $modules \
+     tb/sim/ecp5/*.v tb/unit/top/tb_led.sv; then
+  run_sim tb_led tb_led_zero
+  for seed in 1 2 3; do
+    run_sim tb_led tb_led_random_$seed +random +verilator+rand+reset+2 +verilator+seed+$seed
+  done
 fi
 
 # Planted pin faults
