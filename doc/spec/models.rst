@@ -221,7 +221,12 @@ Key                    Meaning
 ``reset_relock_slots`` slots after the settle window in which the links may
                        still be relocking (default 16)
 ``table_files``        table files to write, ``{"NAME": {"kind": "windows",
-                       "scale": F}}`` scales every window by F
+                       "scale": F}}`` scales every window by F, and
+                       ``{"kind": "tree", "tree": T, "feature": F,
+                       "threshold": X, "leaf": V}`` sets every node of tree T
+                       to one test and every leaf to V
+``lock_counts``        true to fix the lock-lost and locked counts of every
+                       link in a case with resets (default false)
 ====================== =========================================================
 
 ================ ===============================================================
@@ -242,6 +247,8 @@ Kind             Event
                  stub of each layer from a generated track
 ``stubs``        ``"sectors"``: per sector a list of candidates, each a list of
                  ``[layer, module, local_x, local_z, bend]``
+``layer0_flood`` one 70-stub candidate on layer 0 in every sector, which keeps
+                 4 stubs and drops 66
 ================ ===============================================================
 
 In the directed kinds other than ``stubs``, the extra stubs of an inner layer
@@ -255,8 +262,10 @@ Expected modes
 
 Slots before the first ``start`` are ``skip``. Slots from a ``start`` on are
 ``exact`` and from a ``stop`` on ``nodata``, until the next ``start``. Table
-writes (``load`` and ``write ... ok``) apply to the events from the next
-``start`` on. A ``crc_error`` empties its sector in that slot. A
+writes (``load``, ``write ... ok`` and the table write of ``write_reset``)
+apply to the events from the next ``start`` on. A ``crc_error`` empties its
+sector in that slot, and so does a ``wrong_event``, whose frame carries
+another event number. A
 ``clock_stop`` empties the sector in every slot from the stop to the slot in
 which the clock returns, and the next ``relock_slots`` slots are ``either``,
 with the alternative frame computed with the sector empty.
@@ -279,8 +288,15 @@ it. The modes follow from that:
 The rule assumes that all links lock again in the same slot, which holds
 when they share one timing, as in ``proc_reset``. Links with different skews
 can lock in different slots, and a frame with only some sectors empty
-matches neither file. The model refuses a reset of any other domain, because
-it cannot predict the frames around it.
+matches neither file.
+
+A reset of input link *K* (``rxK``) empties sector *K* from the first close
+after the reset starts to the slot of the release, and the next
+``reset_relock_slots`` slots are ``either`` with sector *K* empty. The model
+refuses such a reset within 16 cycles of a close, where the first event it
+empties is not known, and a reset of any other domain, because it cannot
+predict the frames around it. A ``write_reset`` is modelled only before the
+first ``start``.
 
 ``counters.txt`` names the counters of :doc:`../interface` as below and
 holds only the totals that the case fixes. The link counters count from the
@@ -288,26 +304,30 @@ board reset. The event counters add up the accepted events, and the file
 lists them only when no slot depends on an ``either`` or ``nodata_or_exact``
 choice and no clock stops. For a link whose clock stops, the CRC and format
 counts are left out, because the cut frame can fail either check. A case
-with a ``reset`` action has no counter totals.
+with a ``reset`` action has no counter totals, except the lock-lost and
+locked counts when ``lock_counts`` is set: each reset counts one lock loss and
+one more lock on every link it resets that is not off.
 
 ========================== ======= ===========================================
 Name                       Counter Expected total
 ========================== ======= ===========================================
 ``linkK_crc``              8K+0    ``crc_error`` actions on link K
 ``linkK_format``           8K+1    0
-``linkK_lock_lost``        8K+2    1 for a link whose clock stops, else 0
+``linkK_lock_lost``        8K+2    1 for a link whose clock stops, else 0,
+                                   or the resets with ``lock_counts``
 ``linkK_clock_lost``       8K+3    1 for a link whose clock stops, else 0
 ``linkK_realign``          8K+4    0
-``linkK_locked``           8K+5    1, 2 after a clock stop, 0 for ``link_off``
+``linkK_locked``           8K+5    1, 2 after a clock stop, 0 for ``link_off``,
+                                   one more for each reset with ``lock_counts``
 ``linkK_overflow``         8K+6    0
 ``dropped_stubs``          32      stubs dropped by the caps
 ``capped_candidates``      33      candidates with a dropped stub
 ``truncated_candidates``   34      candidates with a part and cut work
 ``cut_candidates``         35      candidates with five layers and no part
 ``not_fitted``             36      survivors outside the fit issue window
-``wrong_event``            37      0
+``wrong_event``            37      ``wrong_event`` actions in accepted slots
 ``unlocked_sectors``       38      ``link_off`` links times accepted events
-``missing_frames``         39      0
+``missing_frames``         39      ``wrong_event`` actions in accepted slots
 ``bad_frames``             40      ``crc_error`` actions in accepted slots
 ``accepted_events``        41      accepted slots
 ``survivors``              43      candidates with a class of 1 to 3
