@@ -81,6 +81,11 @@ Both PLLs are held in reset by the board reset. nextpnr places PLL A at
 ``EHXPLL_UL`` and PLL B at ``EHXPLL_UR``, the only sites that their input pins
 reach (record ``runs/pins-first-pnr.md``).
 
+The LEDs of PLL A and PLL B are driven straight from the two lock outputs, so
+each shows its own PLL while the other PLL or the processing clock is down.
+The other LEDs come from processing-domain flops and are gated with PLL A's
+lock, so they stay dark while PLL A is unlocked and its flops have no clock.
+
 Slot timer
 ----------
 
@@ -107,15 +112,19 @@ end (records ``runs/tb-ci-first.md`` and ``runs/tb-ci-third.md``), so 5 puts
 the wrap 1.0 cycle after it. The receive and transmit clocks have the
 same frequency, so both count in transmit cycles. The synchronizer adds an uncertainty of one
 cycle, so a link whose phase sits near a clock edge can show two positions one
-apart from slot to slot. A position is reported as seen for 160 cycles after
-its trailer.
+apart from slot to slot. The ``TRAILER`` register reports a position as seen
+for 160 cycles after its trailer, and the align command does not use this
+flag.
 
 Align command
 ~~~~~~~~~~~~~
 
-The align command works in the configure state only. It takes the links that
-are locked and whose trailer was seen in the last 160 cycles, and for each of
-them the distance to the next trailer forward around the slot (equal
+The align command works in the configure state only. It takes every link
+that is locked when the register block executes the command, each at the
+position of its last good trailer, however old. While a link is locked its
+trailer comes back to the same position in every slot, so a bad frame, which
+flips no toggle, leaves the link in the choice. For each link it takes the
+distance to the next trailer forward around the slot (equal
 positions are ordered by link number, and a link alone has distance 144). The
 link with the largest distance sent the latest trailer, because every other
 link's trailer follows it closely, and ties go to the lower link number. With
@@ -128,8 +137,18 @@ number to the trailer's event number. From then on the latest trailer ends
 1.0 cycle before *E*, within the synchronizer's uncertainty of one cycle, and
 the event number from *E* on is the number of the event
 whose trailer ended there. The other links keep their offsets from the chosen
-one. The command fails, and leaves the timer as it was, when no link is usable
-or the chosen link sends no trailer in time.
+one. The wait covers two trailers, so one bad frame of the chosen link does
+not fail the command. The command fails, and leaves the timer as it was, when
+no link is locked or the chosen link sends no good trailer in time.
+
+A link that locks after the command has been executed takes no part in the
+choice. If it is the latest link, the timer is set from an earlier trailer,
+and the late link's sector can be empty in every event until the next align.
+Before you align, wait until ``LOCK`` shows every link that you expect. After
+the align, read ``LOCK`` again, and align once more if a link has locked in
+between. A position is measured in the timer's phase of its trailer, so after
+an align or a phase write let two slots pass before the next align, so that
+every link can send a good trailer in the new phase.
 
 The largest skew between the links is 64 transmit cycles (533 ns). With the
 one-cycle uncertainty of each position, the gap after the latest trailer is
@@ -258,8 +277,11 @@ was, the copy loses its alignment, and no event is accepted until the first
 slot boundary after the copy is aligned again, at most two slots after the
 reset ends. Output frames whose events were lost
 are sent with ``nodata`` set. Table writes are refused while the processing
-reset is asserted. The register bus itself is reset only by the processing
-base reset, so the host can set and clear the processing reset.
+reset is asserted. A table write that the register block has accepted reaches
+its table whatever the host writes to ``RESET`` after it, because the units
+store table writes without looking at their own reset. The register bus
+itself is reset only by the processing base reset, so the host can set and
+clear the processing reset.
 
 A transmit reset holds both output links. Their data lanes are low while it is
 asserted and their forwarded clocks keep running. The slot timer keeps

@@ -49,7 +49,8 @@ Port                Dir   Width I/O type   Clock     Function
 =================== ===== ===== ========== ========= ===========================================
 
 The LEDs show, from bit 0: PLL A locked, PLL B locked, input links 0 to 3
-locked, processing copy aligned, events accepted.
+locked, processing copy aligned, events accepted. The two PLL lights come
+straight from the PLL lock outputs and need no clock of the image.
 
 While the SRAM domain is in reset, the image keeps the SRAM deselected and
 asleep (``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``, ``sram_cke_n``,
@@ -292,7 +293,8 @@ Counter   Name                      Counts
 ========= ========================= ==========================================
 8k+0      link *k* CRC              frames with a bad CRC
 8k+1      link *k* format           frames with a format error
-8k+2      link *k* lock lost        losses of lock
+8k+2      link *k* lock lost        losses of lock, one made by a link or
+                                    processing reset included
 8k+3      link *k* clock lost       losses of the forwarded clock
 8k+4      link *k* realign          realignments after repeated CRC errors
 8k+5      link *k* locked           times the link became locked
@@ -444,7 +446,12 @@ stop against a processing reset              the copy stands still during the re
                                              stop takes effect at the first boundary after the
                                              reset ends; no event is accepted in between
 host write against a processing reset        table writes refused while the reset is asserted,
-                                             register writes accepted
+                                             register writes accepted; a table write answered
+                                             with ``error`` = 0 takes effect even when the next
+                                             request sets the processing reset
+align against a link that locks after it    the link takes no part in the choice; read LOCK
+                                             before and after the align, and align again if it
+                                             changed
 align against a link losing lock             the link set is taken when the command arrives; if
                                              the chosen link sends no trailer within 304
                                              transmit cycles the align fails and the timer

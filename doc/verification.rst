@@ -441,7 +441,8 @@ an exact slot, a trailer outside the window), which must fail.
 design failing on the real design, outside CI. It runs cases with a late first
 access after the board reset, a fill margin of 60 cycles, a relock limit of
 5 µs and a flipped bit in an input frame, and it builds a copy of the design
-in which table writes ignore the units' reset and the align lag is three
+in which the register block takes table writes while the units are in reset
+and the align lag is three
 cycles too long. Each run must print its own failure message.
 
 Table writes around the end of a processing reset are also checked at the end

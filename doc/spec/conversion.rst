@@ -34,8 +34,8 @@ The unit decodes ``geo_wr.addr[9:0]`` only. Word 0 and word 1 are held in
 two block RAMs (512 x 30 and 512 x 16 bits), so each link's table takes two
 block RAMs. A write takes effect on the next cycle. Because the table is
 written only in the configure state, when no stubs flow, the result of a
-read and a write of one entry in the same cycle is not defined. Writes that
-arrive while ``rst`` is asserted are ignored. The table contents survive a
+read and a write of one entry in the same cycle is not defined. A write is
+stored whether ``rst`` is asserted or not, and the table contents survive a
 reset.
 
 CORDIC arithmetic

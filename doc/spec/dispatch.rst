@@ -181,8 +181,9 @@ limits), so the four filters use 52.
 
 ``z0_max`` arrives on the ``cfg_wr`` port, which the top level connects to
 the registered window table bus of the scan engines. The dispatcher takes the
-write at offset ``0x40`` (bus word ``0x02040``), which the engines ignore. The
-value keeps through ``rst`` and comes up as ``16'hFFFF`` at configuration.
+write at offset ``0x40`` (bus word ``0x02040``), which the engines ignore. A write
+is stored whether ``rst`` is asserted or not, the value keeps through ``rst``,
+and it comes up as ``16'hFFFF`` at configuration.
 Each stub's limit and shifted height are formed with the value in force when the
 stub arrives, so a write takes effect for the stubs that arrive after it. Tables
 are written only in the configure state. A candidate whose stubs straddle a write

@@ -353,8 +353,8 @@ Tables
 The fit tables occupy bus word addresses 0x02100 to 0x023FF. Every engine
 receives every write through ``cfg_wr``, whose ``addr`` is the offset from
 0x02100. The register bus passes table writes only in the configure state,
-when no candidates flow. A write takes effect on the next cycle, and writes
-that arrive while ``rst`` is asserted are ignored. Nothing in the tables is
+when no candidates flow. A write takes effect on the next cycle, and it is
+stored whether ``rst`` is asserted or not. Nothing in the tables is
 cleared by a reset, so the host must load all of them before the first run.
 
 =============== ======================= ===============================================

@@ -258,6 +258,13 @@ Bit  Name                 Event
 7    spare                always 0
 ==== ==================== ============================================================
 
+The lock-lost pulse comes one cycle after ``proc_locked`` falls, from two
+flops that ``proc_rst`` does not reset. A fall that ``proc_rst`` makes
+therefore counts too, with the pulse in the first cycle after the reset is
+asserted. The other bits stay low while ``proc_rst`` is asserted. The counters
+themselves are cleared only by the processing base reset, so a link or
+processing reset of a locked link counts exactly one lock loss.
+
 Reset
 -----
 
@@ -300,4 +307,5 @@ moves the clock and the data together. The frames come from
 ``tb/unit/rx/gen_frames.py`` with the formats of ``models/ff/formats.py``.
 Every run checks each delivered item against its frame, single and burst CRC
 errors, three kinds of format error, a 10 µs clock stop in mid-frame and a
-processing reset in mid-traffic. The results are in ``runs/ooc-rx-sim.md``.
+processing reset in mid-traffic, which must count one lock loss. The results
+are in ``runs/ooc-rx-sim.md``.

@@ -220,9 +220,9 @@ Window table
 The window table has 32 words of ``window_t`` in distributed RAM at
 ``{mtype, seed type, layer - 2}``. A write at word offset
 ``{mtype, seed type, layer}`` is stored if the offset is below 64 and the
-layer is 2 to 5, and ignored otherwise or while ``rst`` is asserted. The table
-is read with the tested stub's ``mtype`` and layer. It keeps its contents
-through a reset.
+layer is 2 to 5, and ignored otherwise. A write is stored whether ``rst`` is
+asserted or not. The table is read with the tested stub's ``mtype`` and layer.
+It keeps its contents through a reset.
 
 Seed order
 ----------
@@ -319,7 +319,8 @@ Reset
 ``rst`` empties the part FIFO, stops the sequencer and clears every valid bit
 in the pipeline, so the engine is idle after it and gives no result for work
 that was in flight. While ``rst`` is asserted, ``part_ready`` is low, the
-bank is not read, and stub memory and window writes are ignored. The stub
+bank is not read, and stub memory writes are ignored. Window writes still take
+effect, because the register block has already acknowledged them. The stub
 memory, the local stores and the window table keep their contents. A part can
 be accepted in the first cycle after the reset ends.
 
@@ -418,9 +419,10 @@ Case                          Content
 ``split``                     one candidate split at every passing seed, so
                               every seed type starts a part
 ``cut``                       cut last seeds of every length
-``reset``                     a reset in the middle of a scan, with writes and
-                              a part offered during it, the part taken in the
-                              first cycle after
+``reset``                     a reset in the middle of a scan, with stub
+                              writes, a window write and a part offered during
+                              it, the part taken in the first cycle after and
+                              the new window used by the later events
 ``late_part``                 a part accepted one cycle late, which the
                               engine's own check must report
 ============================= =================================================

@@ -98,7 +98,9 @@ the host loads a forest. No reset changes the table.
 The register block accepts table writes only in the configure state. A tree
 write while a track is being graded can change that track's grade, because
 the write takes the lower port of every block RAM from the reads for one
-cycle. The scorer ignores table writes while its reset is asserted.
+cycle. The scorer takes every table write whatever its reset, so a write that
+the register block has acknowledged reaches the table even when a processing
+reset follows it back to back.
 
 Scorer organization
 -------------------

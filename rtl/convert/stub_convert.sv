@@ -4,7 +4,11 @@ module stub_convert
   import ff_pkg::*;
 (
   input  logic       clk,
+  // Other units take this reset synchronously, which is safe because it is
+  // released synchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic       rst,
+  /* verilator lint_on SYNCASYNCNET */
 
   // geometry table, word offset {module_id, word}
   input  table_wr_t  geo_wr,
@@ -97,14 +101,10 @@ module stub_convert
   logic [8:0] read_module;
   assign read_module = in_item.payload[44:36];
 
-  // Refuse writes in reset. The reset is released synchronously, so using
-  // it here as a plain enable is safe.
-  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
-    if (geo_wr.we && !rst && !geo_wr.addr[0]) geo_word0[geo_wr.addr[9:1]] <= geo_wr.wdata[29:0];
-    if (geo_wr.we && !rst &&  geo_wr.addr[0]) geo_word1[geo_wr.addr[9:1]] <= geo_wr.wdata[15:0];
+    if (geo_wr.we && !geo_wr.addr[0]) geo_word0[geo_wr.addr[9:1]] <= geo_wr.wdata[29:0];
+    if (geo_wr.we &&  geo_wr.addr[0]) geo_word1[geo_wr.addr[9:1]] <= geo_wr.wdata[15:0];
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk) begin
     geo0_q <= geo_word0[read_module];

@@ -82,7 +82,7 @@ module dispatcher
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
-    if (cfg_wr.we && cfg_wr.addr == 16'h0040 && !rst) z0_max <= cfg_wr.wdata[15:0];
+    if (cfg_wr.we && cfg_wr.addr == 16'h0040) z0_max <= cfg_wr.wdata[15:0];
 
   // ---------------------------------------------------------------------------------------------
   // Frame storage

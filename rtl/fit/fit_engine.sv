@@ -303,7 +303,7 @@ module fit_engine
   logic [17:0] remove_threshold;
 
   fit_tables u_tables (
-    .clk, .rst, .cfg_wr, .index(table_index), .weight_code, .word_addr,
+    .clk, .cfg_wr, .index(table_index), .weight_code, .word_addr,
     .word_data, .threshold_addr, .threshold_data, .bend_addr, .bend_data, .remove_threshold
   );
 

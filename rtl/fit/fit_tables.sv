@@ -4,7 +4,6 @@ module fit_tables
   import ff_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst,
   input  table_wr_t         cfg_wr,
 
   // per-layer gain codes, index {mtype, bucket}, r-z code in bits 7:4
@@ -24,7 +23,7 @@ module fit_tables
 );
 
   logic write;
-  assign write = cfg_wr.we && !rst;
+  assign write = cfg_wr.we;
 
   // Keep the gain code 16 - bitlen(w) of every weight, and 15 for a zero weight,
   // which then never sets the gain. A fit whose weights are all zero has zero

@@ -138,22 +138,35 @@ module rx_monitor
   end
 
   // Counter events
-  logic reset_unlock;
-  assign reset_unlock = proc_locked && (resetting || realign_now);
+  logic [7:0] frame_count_inc;
 
   always_ff @(posedge proc_clk or posedge proc_rst) begin
     if (proc_rst) begin
-      count_inc <= '0;
+      frame_count_inc <= '0;
     end else begin
-      count_inc             <= '0;
-      count_inc[C_CRC]      <= frame_end && !crc_ok;
-      count_inc[C_FORMAT]   <= frame_end && !format_ok;
-      count_inc[C_LOCK]     <= unlock_now || reset_unlock;
-      count_inc[C_CLOCK]    <= clock_lost;
-      count_inc[C_REALIGN]  <= realign_now;
-      count_inc[C_RELOCK]   <= lock_now;
-      count_inc[C_OVERFLOW] <= overflow;
+      frame_count_inc             <= '0;
+      frame_count_inc[C_CRC]      <= frame_end && !crc_ok;
+      frame_count_inc[C_FORMAT]   <= frame_end && !format_ok;
+      frame_count_inc[C_CLOCK]    <= clock_lost;
+      frame_count_inc[C_REALIGN]  <= realign_now;
+      frame_count_inc[C_RELOCK]   <= lock_now;
+      frame_count_inc[C_OVERFLOW] <= overflow;
     end
+  end
+
+  // Count every fall of the lock, the one that proc_rst makes included, so
+  // these two flops have no reset. The counters after them are reset only
+  // with the processing base reset.
+  logic locked_last, lock_lost;
+
+  always_ff @(posedge proc_clk) begin
+    locked_last <= proc_locked;
+    lock_lost   <= locked_last && !proc_locked;
+  end
+
+  always_comb begin
+    count_inc         = frame_count_inc;
+    count_inc[C_LOCK] = lock_lost;
   end
 
 endmodule

@@ -86,7 +86,7 @@ module scan_datapath
 
   assign window_offset = win_wr.addr;
   assign window_waddr  = {window_offset[5:3], window_offset[1:0] - 2'd2};
-  assign window_we     = win_wr.we && !rst && window_offset[15:6] == 10'd0
+  assign window_we     = win_wr.we && window_offset[15:6] == 10'd0
                          && window_offset[2:0] >= 3'd2 && window_offset[2:0] <= 3'd5;
 
   always_ff @(posedge clk)

@@ -51,13 +51,11 @@ module tree_scorer
   assign wr_level[1] = wr_slot[4:1] == 4'b0001;
   assign wr_level[0] = wr_slot[4:1] == 4'b0000;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) wr_valid <= 1'b0;
-    else     wr_valid <= tree_wr.we && tree_wr.addr[15:12] == 4'd0 && wr_node != 6'd31;
-  end
-
+  // Take a write whatever the reset, because the register block has already
+  // acknowledged it and a processing reset can follow it back to back.
   always_ff @(posedge clk) begin
-    wr_lane <= tree_wr.addr[11:9];
+    wr_valid <= tree_wr.we && tree_wr.addr[15:12] == 4'd0 && wr_node != 6'd31;
+    wr_lane  <= tree_wr.addr[11:9];
     if (wr_node[5]) begin
       wr_ram   <= 3'b100;
       wr_upper <= 1'b1;

@@ -85,7 +85,7 @@ module ff_top
   reset_sync sram_sync      (.clk(sram_clk_int), .arst(osc_arst || domain_reset[7]),  .rst(sram_rst));
 
   // A copy of the processing reset that the register block reads as a level.
-  // Table writes reach the units two cycles after this check, so a cycle of
+  // The units take every table write whatever their reset, so a cycle of
   // difference between the two synchronizers does no harm.
   logic proc_rst_status;
   reset_sync proc_status_sync (
@@ -483,6 +483,9 @@ module ff_top
   );
 
   // Status LEDs
-  assign led = {slot_run, slot_aligned, link_locked, osc_locked_sync, dist_locked_sync};
+  // The PLL lights come straight from the PLLs, so each one works while the
+  // other PLL and the processing clock are down. The processing lights are
+  // gated with PLL A's lock, because their flops hold any value without a clock.
+  assign led = {dist_locked ? {slot_run, slot_aligned, link_locked} : 6'd0, osc_locked, dist_locked};
 
 endmodule

@@ -236,10 +236,13 @@ module slot_timer
     end
   end
 
+  // Take every locked link at its last good trailer, whatever its age. A
+  // locked link's trailer comes back to the same position every slot, and one
+  // bad frame must not hide it from the align.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       ring_pos[k]    <= search_on ? ring_pos[(k + 1) % 4] : trailer_pos[k];
-      ring_usable[k] <= search_on ? ring_usable[(k + 1) % 4] : cmd_locked_q[k] & trailer_seen[k];
+      ring_usable[k] <= search_on ? ring_usable[(k + 1) % 4] : cmd_locked_q[k];
     end
     if (search_step == 3'd0) begin
       from_pos    <= ring_pos[0];

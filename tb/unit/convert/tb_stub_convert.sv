@@ -148,13 +148,17 @@ module tb_stub_convert;
     send_range(0, half / 2, 30);
     send_range(half / 2, half, 0);
 
-    // Reset in mid-traffic, with a table write and items presented during it
+    // Reset in mid-traffic, with table writes and items presented during it.
+    // Spoil two table words just before the reset and restore them during it,
+    // because every write must reach the table whatever the reset.
     $display("convert tb: reset in mid-traffic");
     @(negedge clk);
-    #2 rst = 1'b1;
-    matched_before = matched;
     write_geometry(10, 32'h0);
     write_geometry(11, 32'h0);
+    #2 rst = 1'b1;
+    matched_before = matched;
+    write_geometry(10, geometry[10]);
+    write_geometry(11, geometry[11]);
     send_item(half);
     send_item(half + 1);
     rst = 1'b0;

@@ -109,11 +109,12 @@ module tb_rx_link;
   endfunction
 
   always @(posedge proc_clk) begin
+    // Count in reset too, as the counters do, which the processing reset leaves alone
+    for (int b = 0; b < 8; b++) count_total[b] += int'(proc_count_inc[b]);
     if (!proc_rst) begin
       // Reduce with XOR to find unknown bits, which works in every simulator
       if ((^{proc_valid, proc_locked, proc_count_inc}) === 1'bx || (proc_valid && (^proc_item) === 1'bx))
         unknown_outputs++;
-      for (int b = 0; b < 8; b++) count_total[b] += int'(proc_count_inc[b]);
       if (proc_count_inc[3] || proc_count_inc[4]) begin
         disturbed = 1'b1;
         good_run  = 0;
@@ -185,7 +186,9 @@ module tb_rx_link;
       if (!proc_locked && locked_seen) unlocks++;
       locked_seen = proc_locked;
     end else begin
-      // A processing reset cuts the frame in flight and restarts the lock count
+      // A processing reset cuts the frame in flight, restarts the lock count and
+      // loses the lock
+      if (locked_seen) unlocks++;
       disturbed   = 1'b1;
       good_run    = 0;
       locked_seen = 1'b0;
@@ -234,7 +237,7 @@ module tb_rx_link;
     int  fd;
     real t_lock_first, reset_at, relock_clock, relock_reset;
     int  slots_run;
-    int  realign_before;
+    int  realign_before, lost_before;
 
     if (!$value$plusargs("frames=%s", frame_dir)) $fatal(1, "no +frames= given");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -295,6 +298,7 @@ module tb_rx_link;
     wait_until($realtime + 10000.0 + $urandom_range(1200));
     $display("rx tb: processing reset at %.2f us", ($realtime - START) / 1000.0);
     #(3.0);
+    lost_before = count_total[2];
     proc_rst = 1'b1;
     repeat (4) @(posedge proc_clk);
     @(negedge proc_clk);
@@ -304,6 +308,7 @@ module tb_rx_link;
     #(0.1);
     report("first cycle after reset: no item, no lock, no unknown",
            proc_valid === 1'b0 && proc_locked === 1'b0 && (^proc_count_inc) !== 1'bx);
+    report("processing reset of the locked link counts one lock loss", count_total[2] == lost_before + 1);
     wait (proc_locked);
     relock_reset = $realtime - reset_at;
     $display("rx tb: relock %.2f us after the processing reset", relock_reset / 1000.0);

@@ -482,7 +482,11 @@ def case_cut(seed):
 
 
 def case_reset(seed):
-    """A reset in the middle of a scan, with writes and a part offered during it."""
+    """A reset in the middle of a scan, with writes and a part offered during it.
+
+    Stub writes during the reset are ignored, and a window write during it takes effect for the
+    events after it.
+    """
     case = Case("reset", seed)
     rng = case.rng
     reset_cycle = case.slot_base(1) + 90
@@ -494,12 +498,14 @@ def case_reset(seed):
         cands = build_candidates(rng, sectors, slot)
         parts = engine_parts(assign_model.assign(cands), 0)
         if slot == 2:
-            # every stub is in place before the reset, and writes during it must be ignored
+            # every stub is in place before the reset, and stub writes during it must be ignored
             case.write_stubs(slot, cands, (case.slot_base(1) + 21, reset_cycle))
             for link in range(4):
                 for cycle in range(reset_cycle, reset_end):
                     case.mem.append((cycle, link, (slot % 4) << 7 | (cycle - reset_cycle), (1 << 54) - 1))
-            case.win.append((reset_cycle + 1, 0 << 5 | 0 << 3 | 3, 0))
+            # narrow one window during the reset, which the later events must use
+            case.windows[(0, 0, 3)] = (30, 60)
+            case.win.append((reset_cycle + 1, 0 << 5 | 0 << 3 | 3, Window(w_rz=60, w_rphi=30).pack()))
         else:
             case.write_stubs(slot, cands)
         case.add_event(slot, cands, parts, "early",

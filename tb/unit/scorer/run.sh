@@ -27,7 +27,10 @@ for case in random ties extreme_max extreme_min gaps reset; do
     failed=$((failed + 1))
     continue
   fi
-  "$build/obj/sim" +dir="$dir" > "$dir/sim.log" 2>&1
+  # Follow every table write of the reset case with a reset
+  options=""
+  [ "$case" = reset ] && options="+write_reset"
+  "$build/obj/sim" +dir="$dir" $options > "$dir/sim.log" 2>&1
   if grep -q "^PASS" "$dir/sim.log" && ! grep -q "ERROR" "$dir/sim.log"; then
     echo "$case: $(grep '^PASS' "$dir/sim.log")"
     passed=$((passed + 1))

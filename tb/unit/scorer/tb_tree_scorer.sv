@@ -25,6 +25,7 @@ module tb_tree_scorer;
   int     checked = 0;
   int     sent = 0;
   int     dropped = 0;
+  bit     write_reset;
   int     reset_at [$];
   int     reset_len [$];
   int     in_cycle [$];
@@ -81,15 +82,33 @@ module tb_tree_scorer;
     rst <= 1'b0;
     @(posedge clk);
 
-    // Load the forest
+    // Load the forest, with +write_reset a reset in the cycle after each write
+    write_reset = $test$plusargs("write_reset");
     fd = $fopen({dir, "/tables.hex"}, "r");
     if (fd == 0) $fatal(1, "cannot open tables.hex");
     while ($fscanf(fd, "%h %h\n", offset, data) == 2) begin
-      tree_wr.we    <= 1'b1;
-      tree_wr.addr  <= offset;
-      tree_wr.wdata <= data;
-      @(posedge clk);
+      if (write_reset) begin
+        // Drive off the edges, and assert the reset just after the edge that
+        // takes the write, as a reset synchronizer does
+        @(negedge clk);
+        tree_wr.we    = 1'b1;
+        tree_wr.addr  = offset;
+        tree_wr.wdata = data;
+        @(posedge clk);
+        #1;
+        rst        = 1'b1;
+        tree_wr.we = 1'b0;
+        @(posedge clk);
+        @(negedge clk);
+        rst = 1'b0;
+      end else begin
+        tree_wr.we    <= 1'b1;
+        tree_wr.addr  <= offset;
+        tree_wr.wdata <= data;
+        @(posedge clk);
+      end
     end
+    if (write_reset) $display("forest written with a reset after every write");
     tree_wr.we <= 1'b0;
     $fclose(fd);
     repeat (4) @(posedge clk);

@@ -77,6 +77,7 @@ module tb_slot_timer;
   // receive cycle chosen by its offset from the transmit timer.
   int   link_offset [4];
   bit   link_on [4];
+  int   link_skip [4];
   int   rx_cycle = 0;
   logic [7:0] link_event [4];
 
@@ -84,9 +85,14 @@ module tb_slot_timer;
     rx_cycle <= rx_cycle + 1;
     for (int k = 0; k < 4; k++) begin
       if (link_on[k] && (rx_cycle % 144) == link_offset[k]) begin
-        trailer_toggle[k] <= ~trailer_toggle[k];
-        trailer_event[k]  <= link_event[k];
-        link_event[k]     <= link_event[k] + 1'b1;
+        // A bad frame flips no toggle but still takes its event number
+        if (link_skip[k] > 0) begin
+          link_skip[k] <= link_skip[k] - 1;
+        end else begin
+          trailer_toggle[k] <= ~trailer_toggle[k];
+          trailer_event[k]  <= link_event[k];
+        end
+        link_event[k] <= link_event[k] + 1'b1;
       end
     end
   end
@@ -161,7 +167,7 @@ module tb_slot_timer;
 
   initial begin
     for (int k = 0; k < 4; k++) begin
-      link_offset[k] = 0; link_on[k] = 1'b0; link_event[k] = 8'(10 * k + 40);
+      link_offset[k] = 0; link_on[k] = 1'b0; link_skip[k] = 0; link_event[k] = 8'(10 * k + 40);
     end
 
     #100 tx_rst = 1'b0;
@@ -211,6 +217,17 @@ module tb_slot_timer;
     send_cmd(1'b1, 8'd0, 8'd0, 4'b0111);
     wait_align(done, fail);
     check(done && align_link == 2'd2, $sformatf("align without link 3 picks link %0d", align_link));
+
+    // One bad frame of the latest link, then an align 200 cycles after its
+    // last good trailer, when that trailer is older than one slot
+    place_links(110, 115, 120, 10);
+    @(posedge rx_clk iff (rx_cycle % 144) == link_offset[3] + 1);
+    link_skip[3] = 1;
+    tx_cycles(200 - 2);
+    send_cmd(1'b1, 8'd0, 8'd0, 4'b1111);
+    wait_align(done, fail);
+    check(done && !fail && align_link == 2'd3,
+          $sformatf("align after a bad frame of the latest link picks link %0d (done %0d)", align_link, done));
 
     // Both sides of the wrap with the gap in the middle: 130, 5, 140, 60
     place_links(130, 5, 140, 60);
