@@ -375,6 +375,11 @@ Case                What it checks
 ``write_reset``     a tree leaf that every track reaches, written just before
                     a processing reset in configure, grades every track of
                     the run that follows
+``playback_end``    playback from an SRAM loop loaded over the register bus,
+                    ended in the middle of a candidate of its third delivery,
+                    the live events after it exact
+``playback_start``  playback started in the middle of a candidate of the live
+                    frames, the played events after it exact
 ``rate``            3000 slots of generated events, outside CI
 =================== ===========================================================
 

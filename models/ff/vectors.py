@@ -10,6 +10,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import directed
+from . import playback
 from .bitexact.model import process_event
 from .bitexact.output import nodata_frames
 from .formats import TREE_BASE, Window, build_link_frame, window_address
@@ -39,6 +40,9 @@ class SlotPlan:
     relocking: set = field(default_factory=set)     # links that may still show empty
     accepted: bool = False
     tables: int = 0             # index of the table set in force
+
+
+FIELD_COUNTS.update(playback.FIELD_COUNTS)
 
 
 def parse_scenario(lines):
@@ -334,6 +338,8 @@ def write_vectors(case, folder, progress=True):
     plans, table_changes = plan_slots(case, actions)
     sets = table_sets(case, table_changes, folder)
     kinds = slot_events(case)
+    numbers = [event_number(case, s) for s in range(case["slots"])]
+    loop = playback.Playback(case, actions, plans, numbers, folder)
     crc_errors = {(int(a[0]), int(a[1])) for k, a in actions if k == "crc_error"}
     links_off = {int(a[0]) for k, a in actions if k == "link_off"}
     wrong_numbers = wrong_event_frames(case, actions)
@@ -349,7 +355,8 @@ def write_vectors(case, folder, progress=True):
         number = event_number(case, slot)
         kind, spec = kinds[slot]
         rng = np.random.default_rng([case["seed"], slot])
-        event = directed.make_event(kind, rng, number, spec)
+        make_event = playback.make_event if kind in playback.KINDS else directed.make_event
+        event = make_event(kind, rng, number, spec)
 
         # Write the input frames
         for link in range(4):
@@ -364,6 +371,13 @@ def write_vectors(case, folder, progress=True):
         table = sets[plan.tables]
         sectors = [[c.stubs for c in event.sectors[k]] if plan.present[k] else None
                    for k in range(4)]
+
+        # Take the played or missing sectors where playback decides the event
+        played = loop.sectors(slot, sectors)
+        if played and plan.mode == "exact":
+            sectors, played_alt = played
+            if played_alt is not sectors:
+                plan.mode = "either"
         result = None
         if plan.mode in ("skip", "nodata"):
             frames = nodata_frames(number)
@@ -380,8 +394,12 @@ def write_vectors(case, folder, progress=True):
                         if (slot, link) in wrong_numbers and link not in links_off)
             counters["wrong_event"] = wrong
             counters["missing_frames"] = wrong
+            if played:
+                counters["missing_frames"] = sum(1 for s in sectors if s is None)
             if plan.mode == "either":
                 alt_sectors = [None if k in plan.relocking else s for k, s in enumerate(sectors)]
+                if played:
+                    alt_sectors = played_alt
                 alt_result = process_event(number, alt_sectors, table)
                 alternative = alt_result.frames
             if plan.mode != "exact":

@@ -68,11 +68,11 @@ if [ -n "${FF_RUN_ONE:-}" ]; then
   exit 0
 fi
 
-CI_CASES="average alternation heavy split imbalance crc_error clock_stop proc_reset drift align_wrap stop_restart wrong_event align_bad_crc drop_count link_reset proc_relock write_reset"
+CI_CASES="average alternation heavy split imbalance crc_error clock_stop proc_reset drift align_wrap stop_restart wrong_event align_bad_crc drop_count link_reset proc_relock write_reset playback_end playback_start"
 CASES=${*:-$CI_CASES}
 
 # Collect the sources, the stand-in top level only on request
-TB="tb/top/link_tx.sv tb/top/out_rx.sv tb/top/out_checker.sv tb/top/host_bus.sv tb/top/tb_top.sv"
+TB="tb/top/link_tx.sv tb/top/out_rx.sv tb/top/out_checker.sv tb/top/host_bus.sv tb/top/tb_top.sv tb/unit/sram/board_delay.sv tb/unit/sram/sram_model.sv tb/top/sram_board.sv"
 if [ "${FF_TB_DUT:-rtl}" = mock ]; then
   DESIGN="rtl/pkg/ff_pkg.sv tb/top/selftest/mock_top.sv"
   DEFINES="+define+FF_TB_MOCK"
@@ -93,7 +93,7 @@ fi
 DESIGN=${FF_TB_DESIGN:-$DESIGN}
 SOURCES="tb/top/tb_pkg.sv $DESIGN $TB"
 DEFINES=${DEFINES:-}
-for file in $SOURCES tb/top/registers.svh tb/top/probes.svh; do
+for file in $SOURCES tb/top/registers.svh tb/top/probes.svh tb/top/playback.svh; do
   if [ ! -f "$file" ]; then
     echo "build: missing $file"
     echo "0 passed, 1 failed"
@@ -102,7 +102,7 @@ for file in $SOURCES tb/top/registers.svh tb/top/probes.svh; do
 done
 
 # Build once per source state
-STAMP=$( (echo "$SIM ${FF_TB_DUT:-rtl} ${FF_TB_STUBS:-} ${FF_VERILATOR_FLAGS:-}"; cat $SOURCES tb/top/registers.svh tb/top/probes.svh) | sha256sum | cut -c1-16)
+STAMP=$( (echo "$SIM ${FF_TB_DUT:-rtl} ${FF_TB_STUBS:-} ${FF_VERILATOR_FLAGS:-}"; cat $SOURCES tb/top/registers.svh tb/top/probes.svh tb/top/playback.svh) | sha256sum | cut -c1-16)
 BIN="$WORK/$SIM-${FF_TB_DUT:-rtl}${FF_TB_STUBS:+-stubs}"
 if [ ! -f "$BIN.stamp" ] || [ "$(cat "$BIN.stamp")" != "$STAMP" ]; then
   echo "build: $SIM, $(echo $SOURCES | wc -w) files"

@@ -120,6 +120,32 @@ module tb_top;
     .rsp       (rsp)
   );
 
+  // SRAM on the board. It sees the drive enables of the data pins in the RTL design only,
+  // because the stand-in and the netlist show none, and their cases never write the SRAM.
+`ifdef FF_TB_MOCK
+  wire [35:0] sram_drive = '0;
+`elsif FF_NETLIST
+  wire [35:0] sram_drive = '0;
+`else
+  wire [35:0] sram_drive = ~dut.sram.io.dq_hold;
+`endif
+  bit         sram_fitted = 1'b0;
+
+  sram_board board_sram (
+    .clk      (sram_clk),
+    .cke_n    (sram_cke_n),
+    .ce_n     (sram_ce_n),
+    .adv_ld_n (sram_adv_ld_n),
+    .we_n     (sram_we_n),
+    .oe_n     (sram_oe_n),
+    .bw_n     (sram_bw_n),
+    .zz       (sram_zz),
+    .a        (sram_a),
+    .drive    (sram_drive),
+    .fitted   (sram_fitted),
+    .dq       (sram_dq)
+  );
+
   // Case data
   string       case_name;
   string       case_dir;
@@ -350,6 +376,8 @@ module tb_top;
         action_slot[num_actions] = a;
         action_text[num_actions] = text;
         if (good) num_actions++;
+      end else if (key == "play_loop" || key == "sram_mode") begin
+        play_parse(line, fields, good);
       end else if (key == "crc_error") begin
         code = fields == 3 ? $sscanf(line, "%s %d %d", key, a, b) : 0;
         good = code == 3 && a >= 0 && a < num_slots &&
@@ -942,6 +970,7 @@ module tb_top;
       load_table({case_dir, "/", action_text[index]}, ok);
       if (ok) write_table(to_text($sformatf("slot %0d load %s", slot, action_text[index])));
     end else if (action_key[index] == "write_reset") do_write_reset(index);
+    else if (action_key[index] == "sram_mode") play_mode(index);
     else if (action_key[index] == "clock_stop") watch_relock(index);
     else if (action_key[index] == "reset") reset_and_relock(index);
     else if (action_key[index] == "align_after") do_align_after(index);
@@ -968,6 +997,9 @@ module tb_top;
 
   // Transmit buffer fill margin
   `include "probes.svh"
+
+  // Playback loop, MODE writes and what they cut
+  `include "playback.svh"
 
   // Case sequence
   initial begin
@@ -1057,6 +1089,9 @@ module tb_top;
     // Tables in the configure state
     write_table("tables");
 
+    // Playback loop in the SRAM
+    play_prepare();
+
     // Start the link streams on a whole slot
     start_cycle = longint'($ceil(($realtime + CLOCK_LEAD) / (144.0 * TX_PERIOD))) * 144 + 144 * (WARMUP_SLOTS + 1);
     for (int k = 0; k < 4; k++) begin
@@ -1125,6 +1160,7 @@ module tb_top;
     wait (actions_done == num_actions && final_done);
     wait_configure("end", t_end);
     check_counters();
+    play_finish();
 `ifndef FF_TB_MOCK
     for (int i = 0; i < num_actions; i++)
       if (action_key[i] == "reset" && action_text[i] == "proc") begin
