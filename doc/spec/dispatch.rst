@@ -39,9 +39,12 @@ kept nor counted, since the receiver marks such a frame bad.
 
 When a candidate ends (at the next candidate header or at the frame end), it
 goes to the link's seed filter, and the filter writes its directory entry once
-every seed is checked. The directory holds 4 tags of 16 entries per link, in two
-block RAM copies: one is read by the walk and one by the emitter, which read at
-the same time. A third memory per link holds the candidate's seed mask (bit *s*
+every seed is checked. A frame header that finds a candidate open ends it
+toward the filter without an entry, so the filter clears the cut candidate's
+pass bits and seed counts before the next frame's first candidate is read out.
+The frame that the header cuts never ends, so it is never done. The directory
+holds 4 tags of 16 entries per link, in two block RAM copies: one is read by
+the walk and one by the emitter, which read at the same time. A third memory per link holds the candidate's seed mask (bit *s*
 set when seed *s* of the full seed list passes) for the emitter.
 
 ========== ===== ============================================================
@@ -68,9 +71,22 @@ capped flag. The frame is marked done only if its event number is the one
 expected at its end (``slot_event`` before ``slot_pos`` 24 and ``slot_event +
 1`` from then on). A frame numbered one event ahead therefore stays not done,
 and the later event finds its sector missing unless a frame of its own replaces
-it. A header whose tag belongs to an event that is still being scanned (from
-its close to cycle 172) is a wrong frame. It is followed to its end, so that it
-is counted, but nothing of it is stored.
+it. The count of candidates with a passing seed is added to the status as the
+filter writes the entries.
+
+A done frame always belongs to the next close, so the frame stage holds its tag
+from the frame end through the close cycle (``slot_pos`` 24). A header opens
+its tag only if the tag is not held and no closed event uses it (from the close
+to cycle 172). Any other header starts a wrong frame, which is followed to its
+end, so that it is counted, but nothing of it is stored: no status, stub or
+directory entry. A frame numbered for an event that has not closed yet (one
+event back, or any number equal to it modulo 4) therefore never touches that
+event's frame or stubs. It costs at most its own sector, which the event that
+closes after its end finds missing.
+
+Directory entries of an earlier frame can still arrive in the three cycles
+after a header, and they are left out of the count of passing-seed candidates
+of the tag that the header opens.
 
 Seed filter
 -----------
@@ -137,7 +153,8 @@ as the specification requires.
 
 The last pair of a candidate is checked in cycle *E* + 1 at the latest (see
 `Bound`_), decided in *E* + 2 and merged in the read-out in *E* + 3, which also
-clears the bits and the counts. The next candidate's second inner stub arrives
+clears the bits and the counts. A header that cuts a candidate ends it in the
+same way. The next candidate's second inner stub arrives
 in cycle *E* + 2 at the earliest, so its first decision comes in *E* + 3 and is
 merged in *E* + 4. One set of 48 bits and one pair of counts therefore serve every
 candidate.
@@ -396,7 +413,7 @@ prove the bound, and the 16-entry part FIFO of each engine is what the emitter
 relies on there.
 
 The RTL asserts in simulation that every part is offered in time, and a late
-part is counted as a fault (``count_inc[15]``). A search for slow events
+part is counted as a fault (``count_add[15]``). A search for slow events
 (``tb/unit/dispatch/walk_search.py``) mutates candidate shapes within the link
 limits and runs each event through the testbench. Its results are in the run
 records.
@@ -583,8 +600,9 @@ capped, and the survivors not fitted (at most 60).
 Counters
 --------
 
-``count_inc[i]`` is high for one cycle per event of kind *i*. Events that
-occur together are queued and given out one per cycle.
+``count_add[i]`` gives the number of events of kind *i* in each cycle. The
+events of each kind are queued in a pending count of 10 bits and given out one
+per cycle, except the dropped stubs (bit 0), which leave up to three per cycle.
 
 ===== ====================================================================
 Bit   Event
@@ -612,17 +630,20 @@ Bit   Event
 ===== ====================================================================
 
 The expected event number of a frame end is ``slot_event`` before
-``slot_pos`` 24 and ``slot_event + 1`` from then on. Bits 0 and 1 are given
-out from the close of the event through a pending count of up to 1,023. Four
-frames can drop up to 264 stubs in one event while one pulse leaves per cycle,
-so a long run of such events would overflow the count.
+``slot_pos`` 24 and ``slot_event + 1`` from then on. Bits 0 and 1 are added at
+the close of the event. A frame of 70 stubs on one layer keeps 4 and drops 66,
+so four links drop up to 264 stubs in one event. Three per cycle give them out
+in 88 cycles, before the next close, so the pending count never exceeds 264.
+Every other kind has fewer than 108 events in a slot, and one per cycle keeps
+up with it. The counter bank keeps a 9-bit pending count for counter 32, which
+can gain 264 between two visits.
 
 Reset
 -----
 
-``rst`` clears the frame status of every tag, the seed filter queues, the
-walk, the emitter, the merge FIFOs and the event state. ``z0_max`` keeps its
-value. The directory and the stub store keep their
+``rst`` clears the frame status of every tag, the held tag, the seed filter
+queues, the walk, the emitter, the merge FIFOs and the event state. ``z0_max``
+keeps its value. The directory and the stub store keep their
 contents, but nothing reads them before new frames arrive. A header in the
 first cycle after the reset opens a frame. No event is accepted before a
 close that finds complete frames received after the reset.

@@ -44,7 +44,7 @@ module dispatch_frame
 );
 
   logic       active;
-  logic       discard;            // the frame's slot buffer is in use, so nothing is stored
+  logic       discard;            // the frame's slot tag is in use, so nothing is stored
   logic [1:0] tag;
   logic [7:0] event_num;
   logic       in_cand;
@@ -110,6 +110,11 @@ module dispatch_frame
   logic finish;
   assign finish = (is_cand || is_end) && in_cand;
 
+  // End a candidate toward the filter also at a header, so that the filter clears the pairs and
+  // counts of a candidate cut short before the next frame's first candidate
+  logic cand_end;
+  assign cand_end = finish || (is_header && in_cand);
+
   // A sixteenth candidate marks the frame bad, because rounds are numbered 0 to 14
   logic       filter_in;
   logic [5:0] out_addr;
@@ -120,7 +125,7 @@ module dispatch_frame
     .clk         (clk),
     .rst         (rst),
     .z0_max      (z0_max),
-    .in_end      (finish),
+    .in_end      (cand_end),
     .in_valid    (filter_in),
     .in_meta     (meta),
     .stub_we     (is_stub && keep && inner),
@@ -141,14 +146,36 @@ module dispatch_frame
   logic [7:0] expected;
   assign expected = (slot_pos < 7'(T_CLOSE)) ? slot_event : slot_event + 8'd1;
 
+  // A header may open its tag only if no closed event uses the tag and no done frame waits in it
+  logic [1:0] header_tag;
+  logic       header_free;
+  logic       held;               // a done frame waits for the next close
+  logic [1:0] held_tag;
+
+  assign header_tag  = in_item.payload[5:4];
+  assign header_free = !tag_busy[header_tag] && !(held && held_tag == header_tag);
+
+  // Directory writes still on their way at a header belong to earlier frames. They arrive
+  // within three cycles, so for that long they are left out of the count of the opened tag.
+  logic [1:0] settle;
+  logic [1:0] settle_tag;
+  logic       seed_write;
+
+  assign seed_write = dir_we && (dir_wdata.p1 != 5'd0 || dir_wdata.p2 != 6'd0)
+                      && !(settle != 2'd0 && out_addr[5:4] == settle_tag);
+
   always_ff @(posedge clk) begin
     mem_we       <= 1'b0;
     wrong_pulse  <= 1'b0;
 
+    // Count the candidates with work as the filter writes them
+    if (seed_write) st_nseed[out_addr[5:4]] <= st_nseed[out_addr[5:4]] + 4'd1;
+    if (settle != 2'd0) settle <= settle - 2'd1;
+
     // Start a frame
     if (is_header) begin
       event_num <= in_item.payload[11:4];
-      tag       <= in_item.payload[5:4];
+      tag       <= header_tag;
       in_cand   <= 1'b0;
       count     <= '0;
       nwork     <= '0;
@@ -159,13 +186,15 @@ module dispatch_frame
       dropped     <= '0;
       ncapped     <= '0;
       active    <= 1'b1;
-      discard   <= tag_busy[in_item.payload[5:4]];
-      if (!tag_busy[in_item.payload[5:4]]) begin
-        st_event[in_item.payload[5:4]]  <= in_item.payload[11:4];
-        st_done[in_item.payload[5:4]]   <= 1'b0;
-        st_ok[in_item.payload[5:4]]     <= 1'b0;
-        st_capped[in_item.payload[5:4]] <= 1'b0;
-        st_nseed[in_item.payload[5:4]]  <= '0;
+      discard   <= !header_free;
+      if (header_free) begin
+        st_event[header_tag]  <= in_item.payload[11:4];
+        st_done[header_tag]   <= 1'b0;
+        st_ok[header_tag]     <= 1'b0;
+        st_capped[header_tag] <= 1'b0;
+        st_nseed[header_tag]  <= '0;
+        settle                <= 2'd3;
+        settle_tag            <= header_tag;
       end
     end
 
@@ -215,6 +244,9 @@ module dispatch_frame
       end
     end
 
+    // Release the held tag at the close, which has taken its frame
+    if (slot_pos == 7'(T_CLOSE)) held <= 1'b0;
+
     // End the frame
     if (is_end) begin
       active  <= 1'b0;
@@ -222,6 +254,10 @@ module dispatch_frame
       // Keep a frame only for the close that follows its end, and only with that event's number,
       // so a frame numbered one event ahead never takes part in the later event
       if (!discard) begin
+        if (event_num == expected) begin
+          held     <= 1'b1;
+          held_tag <= tag;
+        end
         st_done[tag]  <= event_num == expected;
         st_dropped[tag] <= dropped;
         st_ncapped[tag] <= ncapped + 4'(finish && capped);
@@ -232,13 +268,11 @@ module dispatch_frame
       if (slot_run && event_num != expected) wrong_pulse <= 1'b1;
     end
 
-    // Count the candidates with work as the filter writes them
-    if (dir_we && (dir_wdata.p1 != 5'd0 || dir_wdata.p2 != 6'd0))
-      st_nseed[out_addr[5:4]] <= st_nseed[out_addr[5:4]] + 4'd1;
-
     if (rst) begin
       active    <= 1'b0;
       in_cand   <= 1'b0;
+      held      <= 1'b0;
+      settle    <= '0;
       st_done   <= '0;
       st_ok     <= '0;
       st_capped <= '0;

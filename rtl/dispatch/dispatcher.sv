@@ -46,7 +46,7 @@ module dispatcher
   output logic                   info_valid,
   output event_info_t            info,
 
-  output logic [15:0]            count_inc
+  output logic [15:0][1:0]       count_add
 );
 
   // Counter events
@@ -535,7 +535,7 @@ module dispatcher
 `endif
 
   // ---------------------------------------------------------------------------------------------
-  // Counters, one pulse per cycle and event kind
+  // Counters
 
   logic [5:0] cut_entirely;
 
@@ -574,16 +574,24 @@ module dispatcher
     end
   end
 
+  // Give out the queued counts, up to three a cycle for the dropped stubs and one for every other
+  // kind. Four frames drop up to 264 stubs in one event, which three a cycle give out in 88 cycles.
   logic [15:0][9:0] pending;
+  logic [15:0][1:0] give;
+
+  always_comb
+    for (int i = 0; i < 16; i++)
+      if (i == C_DROPPED) give[i] = (pending[i] > 10'd3) ? 2'd3 : pending[i][1:0];
+      else give[i] = 2'(pending[i] != 10'd0);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      count_inc[i] <= pending[i] != 10'd0;
-      pending[i]   <= pending[i] + 10'(add[i]) - 10'(pending[i] != 10'd0);
+      count_add[i] <= give[i];
+      pending[i]   <= pending[i] + 10'(add[i]) - 10'(give[i]);
     end
     if (rst) begin
       pending   <= '0;
-      count_inc <= '0;
+      count_add <= '0;
     end
   end
 

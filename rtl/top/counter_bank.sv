@@ -3,6 +3,8 @@
 module counter_bank #(
   parameter int NUM       = 72,
   parameter int PENDING_W = 8,      // at most 152 counts between two visits
+  // Counters with one more pending bit, for the dropped stubs (264 counts between two visits)
+  parameter logic [NUM-1:0] WIDE = NUM'(1) << 32,
   localparam int INDEX_W  = $clog2(NUM)
 ) (
   input  logic                  clk,
@@ -57,14 +59,19 @@ module counter_bank #(
 
   // Pending counts and clear flags. A counter reads as its RAM word, or zero
   // while its flag is set, plus its pending count and registered increment.
-  logic [NUM-1:0][PENDING_W-1:0] pending, sum;
-  logic [NUM-1:0]                cleared;
+  // The top pending bit stays zero outside WIDE, so synthesis removes it there.
+  logic [NUM-1:0][PENDING_W:0] pending, sum;
+  logic [NUM-1:0]              cleared;
 
   for (genvar i = 0; i < NUM; i++) begin : count
     logic done;
 
-    assign done   = held_valid && held_index == INDEX_W'(i);
-    assign sum[i] = pending[i] + PENDING_W'(add_q[i]);
+    assign done = held_valid && held_index == INDEX_W'(i);
+    if (WIDE[i]) begin : wide
+      assign sum[i] = pending[i] + (PENDING_W + 1)'(add_q[i]);
+    end else begin : narrow
+      assign sum[i] = {1'b0, pending[i][PENDING_W-1:0] + PENDING_W'(add_q[i])};
+    end
 
     always_ff @(posedge clk) begin
       if (rst_hold || clear || done) pending[i] <= '0;
@@ -94,7 +101,7 @@ module counter_bank #(
   logic [INDEX_W-1:0]   add_index, write_index;
   logic                 add_valid, write_valid, from_add, from_write;
   logic [31:0]          word_q, total, written;
-  logic [PENDING_W-1:0] base_q;
+  logic [PENDING_W:0]   base_q;
 
   assign from_add   = add_valid && add_index == held_index;
   assign from_write = write_valid && write_index == held_index;
@@ -135,7 +142,7 @@ module counter_bank #(
   // Check the pending widths in simulation
   always @(posedge clk) begin
     for (int i = 0; i < NUM; i++) begin
-      if (!rst_hold && 32'(pending[i]) + 32'(add_q[i]) >= 32'(1 << PENDING_W))
+      if (!rst_hold && 32'(pending[i]) + 32'(add_q[i]) >= 32'(1 << (WIDE[i] ? PENDING_W + 1 : PENDING_W)))
         $error("counter_bank: pending count %0d overflows", i);
     end
   end

@@ -255,7 +255,7 @@ module ff_top
 
   // Counters: rx 0..31, dispatcher 32..47, sorter 48..55, tx 56..63, MAC 64..71
   logic [71:0][2:0] count_add;
-  logic [15:0]      dispatch_count_inc;
+  logic [15:0][1:0] dispatch_count_add;
   logic [7:0]       sorter_count_inc;
   logic [1:0][3:0]  tx_count_inc;
   logic [1:0][3:0][2:0] tx_count_delta;
@@ -264,8 +264,8 @@ module ff_top
     for (genvar k = 0; k < 4; k++) begin : rx
       assign count_add[8 * k + i] = {2'b0, i == 7 ? play_error[k] : rx_count_inc[k][i]};
     end
-    assign count_add[32 + i] = {2'b0, dispatch_count_inc[i]};
-    assign count_add[40 + i] = {2'b0, dispatch_count_inc[8 + i]};
+    assign count_add[32 + i] = {1'b0, dispatch_count_add[i]};
+    assign count_add[40 + i] = {1'b0, dispatch_count_add[8 + i]};
     assign count_add[48 + i] = {2'b0, sorter_count_inc[i]};
     assign count_add[56 + i] = tx_count_delta[i / 4][i % 4];
     assign count_add[64 + i] = mac_count_inc[i];
@@ -341,7 +341,7 @@ module ff_top
     .result_valid(result_valid), .result(result), .result_last(result_last),
     .fit_valid(fit_valid), .fit_cand(fit_cand),
     .info_valid(info_valid), .info(info),
-    .count_inc(dispatch_count_inc)
+    .count_add(dispatch_count_add)
   );
 
   // Register the stub memory broadcast twice on its way across the die. An

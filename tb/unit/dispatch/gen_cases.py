@@ -81,8 +81,10 @@ def random_cand(rng, nstubs):
 
 
 class Frame:
-    def __init__(self, cands, event=None, frame_ok=True, end_pos=None, start_pos=None, gap=0):
+    def __init__(self, cands, event=None, frame_ok=True, end_pos=None, start_pos=None, gap=0,
+                 cut=None):
         self.cands = cands          # list of lists of GStub
+        self.cut = cut              # items sent before the frame is cut, None for a whole frame
         self.event = event          # header event number, None for the slot's own
         self.frame_ok = frame_ok
         self.end_pos = end_pos      # position of the END item relative to the close slot start
@@ -155,12 +157,24 @@ def simulate_frames(case, schedule, run_at, busy):
             if capped:
                 any_capped = True
 
+        def held_at(cycle):
+            """Tag of a done frame that waits for the close, which releases it at its own cycle."""
+            if held is None:
+                return None
+            tag_held, done_at = held
+            release = (done_at - T_CLOSE) // SLOT * SLOT + T_CLOSE
+            if release <= done_at:
+                release += SLOT
+            return tag_held if done_at < cycle <= release else None
+
         reset_done = False
         discard = False
+        held = None
         for cycle, kind, payload in items:
             if rst_first is not None and not reset_done and cycle >= rst_first:
                 reset_done = True
                 active = in_cand = False
+                held = None
                 for t in status[link]:
                     status[link][t].append((rst_first, None))
             if rst_first is not None and rst_first <= cycle < rst_first + rst_len:
@@ -171,7 +185,8 @@ def simulate_frames(case, schedule, run_at, busy):
                 active, in_cand = True, False
                 total = inner_total = outer_total = ncand = nwork = 0
                 any_capped = overflow = False
-                discard = any(t == tag and lo <= cycle <= hi for t, lo, hi in busy)
+                discard = any(t == tag and lo <= cycle <= hi for t, lo, hi in busy) \
+                    or held_at(cycle) == tag
                 if not discard:
                     status[link].setdefault(tag, []).append((cycle, None))
             elif not active:
@@ -216,6 +231,7 @@ def simulate_frames(case, schedule, run_at, busy):
                     counts.append((cycle, C_WRONG))
                 # A frame counts only for the close that follows it, with that event's number
                 if not discard and fnum == expected:
+                    held = (tag, cycle)
                     status[link][tag].append((cycle, dict(event=fnum, ok=bool(frame_ok) and not overflow,
                                                           ncand=ncand, nwork=nwork, capped=any_capped)))
                 active = in_cand = False
@@ -276,6 +292,8 @@ def build(case, out):
                 continue
             fnum = number if frame.event is None else frame.event & 0xFF
             items = items_of(frame, fnum)
+            if frame.cut is not None:
+                items = items[:frame.cut]
             span = len(items) + (len(items) - 1) * frame.gap
             if frame.end_pos is not None:
                 first = k * SLOT + frame.end_pos - span + 1
@@ -311,7 +329,7 @@ def build(case, out):
             counts[bit] += 1
 
     expect_parts = {e: [] for e in range(8)}
-    fits, infos, starts = [], [], []
+    fits, infos, starts, works = [], [], [], []
     for k in range(ncycles // SLOT):
         if k * SLOT + T_CLOSE >= ncycles:
             break
@@ -354,6 +372,8 @@ def build(case, out):
                 cand.seeds = model_scan.make_seeds(cand.stubs, case.z0_max)
         parts = model_assign.assign(cands)
         with_parts = {p.order for p in parts}
+        works.append(f"work {close} "
+                     f"{sum(1 for c in cands if c.workable and any(s.passed for s in c.seeds))}")
         if count_event:
             counts[C_NO_WORK] += sum(1 for c in cands if not c.workable)
             counts[C_DROPPED] += sum(c.dropped for c in cands)
@@ -431,6 +451,7 @@ def build(case, out):
         lines += expect_parts[e]
     lines += fits + infos
     lines += starts
+    lines += works
     for link in range(4):
         lines += [f"mem {link} {addr} {data:014x}" for addr, data in mems[link]]
     lines += [f"count {i} {counts[i]}" for i in range(16)]
@@ -563,6 +584,78 @@ def case_ahead(seed):
         if k == 2:
             frames[2] = None
         case.slots.append(Event(frames))
+    return case
+
+
+def case_wrong_back(seed):
+    """Frames numbered for an event that has not closed yet, or for one being closed, each after a
+    good frame of that event on the same link: only the wrong frame's own sector is lost."""
+    case = Case("wrong_back", seed)
+    rng = case.rng
+    # slot, link, header number less the slot's own, header position in the slot before
+    wrong = {3: (1, -1, 4), 4: (2, 3, 10), 5: (0, 127, 0), 6: (3, -1, T_CLOSE)}
+    for k in range(2, 8):
+        links = [[random_cand(rng, 8) for _ in range(4)] for _ in range(4)]
+        frames = frames_of(links)
+        if k in wrong:
+            link, offset, pos = wrong[k]
+            frames[link].event = case.ev0 + k + offset
+            frames[link].start_pos = pos
+        case.slots.append(Event(frames))
+    return case
+
+
+def case_cut(seed):
+    """Frames cut in the middle of a candidate and followed by the next frame's header, at once or
+    later, with the filter off so that every pair of the cut candidate passes."""
+    case = Case("cut", seed)
+    rng = case.rng
+    # slot, link, stubs of the cut candidate sent, header positions of the cut and the next frame
+    # (-SLOT for the cycle after the cut)
+    cuts = {3: (0, 4, 100, -SLOT), 4: (1, 6, None, None), 5: (2, 3, 95, -SLOT), 6: (3, 9, None, 50)}
+    for k in range(2, 8):
+        links = []
+        for link in range(4):
+            cands = [cand_from_counts(rng, (rng.randrange(1, 4), rng.randrange(1, 4),
+                                            rng.randrange(1, 3)), [3, 4, 5], shuffle=False)
+                     for _ in range(3)]
+            links.append([cands[0], cand_from_counts(rng, (2, 2, 2), [3, 4, 5], shuffle=False)]
+                         + cands[1:])
+        frames = frames_of(links)
+        if k in cuts:
+            link, kept, pos, _ = cuts[k]
+            frames[link].cut = 1 + 1 + len(links[link][0]) + 1 + kept
+            frames[link].start_pos = pos
+        if k - 1 in cuts:
+            link, _, _, pos = cuts[k - 1]
+            frames[link].start_pos = pos
+        case.slots.append(Event(frames))
+    return case
+
+
+def case_stray_write(seed):
+    """A wrong frame whose last candidate reaches the directory after the header of the next
+    frame, which opens the same tag and takes part."""
+    case = Case("stray_write", seed)
+    rng = case.rng
+    for k in range(2, 5):
+        links = [[cand_from_counts(rng, (1, 1, 1), [3, 4]) for _ in range(3)] for _ in range(4)]
+        frames = frames_of(links)
+        if k == 2:
+            frames[0].event = case.ev0 + k + 5
+            frames[0].start_pos = 100
+        if k == 3:
+            frames[0].start_pos = -SLOT
+        case.slots.append(Event(frames))
+    return case
+
+
+def case_drops(seed):
+    """Every link drops 66 stubs in every event, one candidate of 70 stubs on layer 0."""
+    case = Case("drops", seed)
+    rng = case.rng
+    for _ in range(8):
+        case.slots.append(Event(frames_of([[[rand_stub(rng, 0) for _ in range(70)]]] * 4)))
     return case
 
 
@@ -846,6 +939,10 @@ CASES = {
     "split": case_split,
     "worst_order": case_worst_order,
     "wrong_event": case_wrong_event,
+    "wrong_back": case_wrong_back,
+    "cut": case_cut,
+    "drops": case_drops,
+    "stray_write": case_stray_write,
     "not_fitted": case_not_fitted,
     "ahead": case_ahead,
     "filter": case_filter,

@@ -21,7 +21,11 @@ z0_address|dispatcher.sv|s/cfg_wr.addr == 16'h0040/cfg_wr.addr == 16'h0041/
 cut_partial|dispatch_walk.sv|s/s_partial = \\(eng == 4'd7/s_partial = (eng == 4'd6/
 store_read|dispatch_merge.sv|s/else if \\(read2\\) address\\[6:0\\] = ring_index\\[3 \\* c \\+ 2\\];/else if (read2) address[6:0] = ring_index[3 * c + 1];/
 seed_byte|dispatch_emit.sv|s/b = b \\+ 3'\\(ahead\\[i\\] <= k\\);/b = b + 3'(ahead[i] < k);/
-store_hold|dispatcher.sv|s/store_we\\[k\\] = mem_we\\[k\\] \\&\\& !store_hold\\[2'\\(mem_addr\\[k\\] >> 7\\)\\];/store_we[k] = mem_we[k];/"
+store_hold|dispatcher.sv|s/store_we\\[k\\] = mem_we\\[k\\] \\&\\& !store_hold\\[2'\\(mem_addr\\[k\\] >> 7\\)\\];/store_we[k] = mem_we[k];/
+held_tag|dispatch_frame.sv|s/assign header_free = !tag_busy\\[header_tag\\] \\&\\& !\\(held \\&\\& held_tag == header_tag\\);/assign header_free = !tag_busy[header_tag];/
+cut_end|dispatch_frame.sv|s/assign cand_end = finish \\|\\| \\(is_header \\&\\& in_cand\\);/assign cand_end = finish;/
+drop_rate|dispatcher.sv|s/give\\[i\\] = \\(pending\\[i\\] > 10'd3\\) \\? 2'd3 : pending\\[i\\]\\[1:0\\];/give[i] = 2'(pending[i] != 10'd0);/
+settle|dispatch_frame.sv|s/ \\&\\& !\\(settle != 2'd0 \\&\\& out_addr\\[5:4\\] == settle_tag\\);/;/"
 
 rm -f "$work/verdicts"
 echo "$bugs" | while IFS='|' read -r name file expr; do

@@ -10,7 +10,7 @@ src=${DISPATCH_RTL:-$root/rtl/dispatch}
 rtl="$root/rtl/pkg/ff_pkg.sv $src/dispatch_pkg.sv $src/dispatch_ram.sv $src/dispatch_filter.sv
      $src/dispatch_frame.sv $src/dispatch_walk.sv $src/dispatch_emit.sv $src/dispatch_store.sv
      $src/dispatch_merge.sv $src/dispatcher.sv"
-all="average review alternate heavy split worst_order wrong_event ahead not_fitted reset stress burst
+all="average review alternate heavy split worst_order wrong_event wrong_back ahead cut stray_write drops not_fitted reset stress burst
      filter filter_late filter_strict filter_edge filter_search late_frame filter_burst filter_burst_search
      filter_limit"
 cases=${DISPATCH_CASES:-$all}

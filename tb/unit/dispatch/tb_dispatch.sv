@@ -29,7 +29,7 @@ module tb_dispatch;
   tcand_t            fit_cand;
   logic              info_valid;
   event_info_t       info;
-  logic [15:0]       count_inc;
+  logic [15:0][1:0]  count_add;
 
   dispatcher #(.D_ENGINE(D_ENGINE)) dut (.*);
 
@@ -65,6 +65,7 @@ module tb_dispatch;
   int           xinfo_at [$], xinfo_close [$];
   event_info_t  xinfo [$];
   int           xstart [$], xstart_close [$];
+  int           xwork [$], xwork_close [$];
   logic [8:0]   xmem_addr [4][$];
   logic [53:0]  xmem_data [4][$];
   int           xcount [16];
@@ -173,6 +174,11 @@ module tb_dispatch;
           code = $fscanf(fd, "%d %d", a, w);
           xstart.push_back(a);
           xstart_close.push_back(w);
+        end
+        "work": begin
+          code = $fscanf(fd, "%d %d", w, a);
+          xwork_close.push_back(w);
+          xwork.push_back(a);
         end
         "mem": begin
           code = $fscanf(fd, "%d %d %h", a, b, word);
@@ -297,6 +303,10 @@ module tb_dispatch;
       void'(xstart.pop_front());
       void'(xstart_close.pop_front());
     end
+    while (xwork.size() > 0 && xwork_close[0] < c) begin
+      void'(xwork.pop_front());
+      void'(xwork_close.pop_front());
+    end
   endtask
 
   // Check the outputs of cycle c
@@ -313,7 +323,7 @@ module tb_dispatch;
       return;
     end
 
-    for (int i = 0; i < 16; i++) counts[i] += int'(count_inc[i]);
+    for (int i = 0; i < 16; i++) counts[i] += int'(count_add[i]);
 
     // parts
     for (int e = 0; e < 8; e++)
@@ -378,6 +388,18 @@ module tb_dispatch;
       void'(xinfo.pop_front());
       void'(xinfo_at.pop_front());
       void'(xinfo_close.pop_front());
+    end
+
+    // candidates with a passing seed, counted from the frame status when the walk starts
+    if (dut.walk_go) begin
+      if (xwork.size() == 0) fail($sformatf("cycle %0d: unexpected walk start", c));
+      else begin
+        if (dut.go_work != 6'(xwork[0]))
+          fail($sformatf("cycle %0d: walk starts with %0d candidates with work, expected %0d", c,
+                         dut.go_work, xwork[0]));
+        void'(xwork.pop_front());
+        void'(xwork_close.pop_front());
+      end
     end
 
     // scan start
@@ -460,12 +482,13 @@ module tb_dispatch;
       if (xparts[e].size() != 0)
         fail($sformatf("engine %0d: %0d parts never delivered", e, xparts[e].size()));
     if (xfits.size() != 0) fail($sformatf("%0d fit issues missing", xfits.size()));
+    if (xwork.size() != 0) fail($sformatf("%0d walk starts missing", xwork.size()));
     for (int k = 0; k < 4; k++)
       if (xmem_addr[k].size() != 0)
         fail($sformatf("link %0d: %0d stub writes missing", k, xmem_addr[k].size()));
     for (int i = 0; i < 16; i++)
       if (counts[i] != xcount[i])
-        fail($sformatf("count_inc[%0d]: %0d pulses, expected %0d", i, counts[i], xcount[i]));
+        fail($sformatf("count_add[%0d]: %0d counts, expected %0d", i, counts[i], xcount[i]));
 
     $display("walk ends by cycle %0d, smallest part slack %0d cycles (engine %0d, part starting at charge %0d)",
              walk_max + 1, slack_min, slack_engine, slack_start);

@@ -90,7 +90,7 @@ module tb_play_chain;
 
   logic            info_valid, scan_start;
   event_info_t     info;
-  logic [15:0]     count_inc;
+  logic [15:0][1:0] count_add;
   logic [3:0]      fit_valid;
   logic [7:0]      part_valid;
 
@@ -105,7 +105,7 @@ module tb_play_chain;
     .result_valid(8'h00), .result('0), .result_last(8'h00),
     .fit_valid(fit_valid), .fit_cand(),
     .info_valid(info_valid), .info(info),
-    .count_inc(count_inc)
+    .count_add(count_add)
   );
 
   // Expected sectors of each played event, by its number
@@ -153,14 +153,14 @@ module tb_play_chain;
     if (conv_valid[0] && conv_item[0].kind == ITEM_END && slot_pos != 7'(157 - PROC_SLOT))
       error($sformatf("played frame end at the event builder at slot position %0d", slot_pos));
 
-    wrong        += count_inc[5];
-    unlocked     += count_inc[6];
-    missing      += count_inc[7];
-    bad          += count_inc[8];
-    accepted     += count_inc[9];
+    wrong        += count_add[5];
+    unlocked     += count_add[6];
+    missing      += count_add[7];
+    bad          += count_add[8];
+    accepted     += count_add[9];
     error_pulses += $countones(error_inc);
     parts        += $countones(part_valid);
-    if (^{info_valid, count_inc, sector_locked, in_valid} === 1'bx)
+    if (^{info_valid, count_add, sector_locked, in_valid} === 1'bx)
       error("unknown control output");
   end
 
