@@ -449,7 +449,7 @@ host write against a processing reset        table writes refused while the rese
                                              register writes accepted; a table write answered
                                              with ``error`` = 0 takes effect even when the next
                                              request sets the processing reset
-align against a link that locks after it    the link takes no part in the choice; read LOCK
+align against a link locking after it        the link takes no part in the choice; read LOCK
                                              before and after the align, and align again if it
                                              changed
 align against a link losing lock             the link set is taken when the command arrives; if

@@ -195,7 +195,10 @@ event only if its link is locked and its frame for the event is good and
 complete at the close. All other sectors are empty. A frame belongs to the
 event whose close follows the frame's end, and its event number must equal
 that event's number, so a frame numbered for another event never takes part
-in any event, even if a later close expects that number.
+in any event, even if a later close expects that number. A header opens the
+buffer of its event number only if no done frame waits there for its close
+and no closed event still reads it. Any other frame is a wrong frame and
+stores nothing, so it costs at most its own sector.
 
 Playback
 ~~~~~~~~
@@ -546,7 +549,8 @@ Every truncation, cap, drop and error named above has a counter, listed in
 :doc:`interface`.
 
 The counters are kept in one block RAM of 72 words of 32 bits. Each counter
-also has an 8-bit pending count, its registered increment and a clear flag
+also has an 8-bit pending count (9 bits for counter 32), its registered
+increment and a clear flag
 in flip-flops. A scan visits one counter per cycle. The visit reads the
 word, takes the pending count and the increment in the next cycle, when they
 hold every increment up to the visit edge, and writes the sum back one cycle
@@ -567,8 +571,10 @@ processing cycles apart.
 Counters  Source                                      Largest count in 108
                                                       processing cycles
 ========= =========================================== ======================
-0 to 55   receivers, dispatcher, sorter, one bit per  108
-          processing cycle
+0 to 31,  receivers, dispatcher, sorter, one bit per  108
+33 to 55  processing cycle
+32        dispatcher dropped stubs, up to three per   264
+          processing cycle, 264 in one event at most
 56 to 63  transmit count crossings, one pulse per     146
           120 MHz cycle, plus one source cycle of
           sampling at each end
@@ -576,7 +582,8 @@ Counters  Source                                      Largest count in 108
           cycle, plus one source cycle at each end
 ========= =========================================== ======================
 
-Every pending count therefore fits 8 bits. A new source must keep to the
+Counter 32 therefore has a 9-bit pending count, and every other pending
+count fits 8 bits. A new source must keep to the
 same bound, or the pending width must grow (10 bits hold 3 bits every
 cycle).
 

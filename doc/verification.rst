@@ -240,6 +240,15 @@ Key and fields              Meaning
                             ``ST`` is ``ok`` or ``refused``, the expected status
 ``load SLOT FILE``          write every line of ``FILE`` (a table file in the
                             case folder) in slot ``SLOT``, every write ``ok``
+``play_loop N``             before the links start, load the ``N`` events of
+                            the case's ``loop`` list into the SRAM over the
+                            register bus, read them back and set
+                            ``PLAY_EVENTS``
+``sram_mode SLOT CYC M C``  write ``MODE`` = ``M`` (``playback`` or ``idle``)
+                            at processing cycle ``CYC`` of ``SLOT``; with
+                            ``C`` = ``candidate`` the case fails unless the
+                            switch cuts a frame in the middle of a candidate
+                            (``any`` accepts every cut)
 =========================== ===================================================
 
 A start or stop for slot *S* is written 72 transmit cycles after
@@ -467,7 +476,7 @@ Three runs outside CI complete the testbench checks of a release.
 ============================== ===============================================================
 Run                            Content
 ============================== ===============================================================
-``make coverage``              line coverage of ``rtl/`` by the eleven CI cases and every unit
+``make coverage``              line coverage of ``rtl/`` by the CI cases and every unit
                                bench (Verilator ``--coverage-line``), with the total of the
                                top-level cases printed apart; it fails below 90%
 ``make netlist-sim``           the ``average`` case on the ``synth_ecp5`` netlist, synthesized
@@ -478,7 +487,7 @@ Run                            Content
                                driven SRAM data bit that is unknown
 ============================== ===============================================================
 
-Every one of the eleven CI cases passes the four-state run, in 11 to 13
+Every one of the eleven CI cases of commit c4eee51 passes the four-state run, in 11 to 13
 minutes each with the cases side by side (``runs/icarus-all-cases.md``). The
 netlist run is two-state, so it sets the SRAM drive-enable probe to zero, and
 it takes the DELAYG and tristate cell models of ``tb/sim``.

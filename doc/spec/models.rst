@@ -227,6 +227,9 @@ Key                    Meaning
                        to one test and every leaf to V
 ``lock_counts``        true to fix the lock-lost and locked counts of every
                        link in a case with resets (default false)
+``loop``               the events of the SRAM playback loop, each an event
+                       entry with a ``kind``, numbered from ``0xC0`` and
+                       written to ``sram.hex`` in the SRAM layout
 ====================== =========================================================
 
 ================ ===============================================================
@@ -249,6 +252,9 @@ Kind             Event
                  ``[layer, module, local_x, local_z, bend]``
 ``layer0_flood`` one 70-stub candidate on layer 0 in every sector, which keeps
                  4 stubs and drops 66
+``random``       ``"candidates"`` and ``"stubs"`` ranges: per sector a random
+                 number of candidates of one or two stubs per inner layer,
+                 filled up to a random stub total on the outer layers
 ================ ===============================================================
 
 In the directed kinds other than ``stubs``, the extra stubs of an inner layer
@@ -297,6 +303,13 @@ refuses such a reset within 16 cycles of a close, where the first event it
 empties is not known, and a reset of any other domain, because it cannot
 predict the frames around it. A ``write_reset`` is modelled only before the
 first ``start``.
+
+In a case with a ``play_loop``, ``models/ff/playback.py`` follows the
+``sram_mode`` writes, the playback requests and the deliveries of
+:doc:`../interface` (Playback) and decides for every slot which sectors are
+played, which are live and which are missing. A frame cut by a switch takes
+no part. Where the documented timing leaves a choice, the slot is ``either``
+with both outcomes. Playback cases refuse link skews and every fault key.
 
 ``counters.txt`` names the counters of :doc:`../interface` as below and
 holds only the totals that the case fixes. The link counters count from the

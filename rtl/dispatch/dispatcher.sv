@@ -579,10 +579,13 @@ module dispatcher
   logic [15:0][9:0] pending;
   logic [15:0][1:0] give;
 
-  always_comb
-    for (int i = 0; i < 16; i++)
-      if (i == C_DROPPED) give[i] = (pending[i] > 10'd3) ? 2'd3 : pending[i][1:0];
-      else give[i] = 2'(pending[i] != 10'd0);
+  for (genvar i = 0; i < 16; i++) begin : g_give
+    if (i == C_DROPPED) begin : g_three
+      assign give[i] = (pending[i] > 10'd3) ? 2'd3 : pending[i][1:0];
+    end else begin : g_one
+      assign give[i] = 2'(pending[i] != 10'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
