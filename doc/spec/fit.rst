@@ -493,16 +493,18 @@ normalizing shifts, the reciprocal table, the Newton step and the rounding.
 The first fit enters it at cycle 16, the refit r-phi plane at 35 and the r-z
 plane at 36. These are phases 0, 3 and 4, so the three fits never meet in a
 stage. The numerators P and Q are formed side by side, because a serial P and Q
-would give the r-phi Q and the r-z P the same phase. The P shift adds the
-exponent difference ``ex - ey`` to a copy of the top bit of *D* that is already
-reduced by 14, and the Q shift adds ``~ey`` (which is ``-ey - 1``) to the top bit,
-so each shift amount needs one 8-bit adder. The first fit and the
+would give the r-phi Q and the r-z P the same phase. The exponent ``ex`` is kept
+as ``ex - 14`` from the start, so the P shift adds ``ex - ey - 14`` to the top bit
+of *D*, and the Q shift adds ``~ey`` (which is ``-ey - 1``) to the same top bit.
+Each shift amount then needs one 8-bit adder. The first fit and the
 refit r-phi plane read their operands from one register, written at cycles
 13 and 32. Their determinant and numerators run on M0 to M3, which are free
 of the stub sums at phases 14, 15, 1 and 2. The r-z plane runs on M7 to M10.
 The reciprocal and Newton products of all three fits use M7 to M9. Every
 barrel shift by a computed amount is split over two cycles, whole bytes
-first, and the reciprocal table is one block RAM with one read port.
+first, and the reciprocal table is one block RAM with one read port. Only bits
+24 to 0 of a numerator pass the byte step, together with a flag that bits 35 to
+24 of the shifted value equal its sign, which is found on the unshifted value.
 
 Refit operands
 ~~~~~~~~~~~~~~
@@ -531,6 +533,30 @@ cycles after cycle 17 at entry *p*. The r-phi set is read at cycle 32 and the
 r-z set at 33. The next candidate writes entry *p* at cycle 33 + *p*, and a
 write takes effect at the end of its cycle, so no entry is overwritten before
 it is read.
+
+Widths
+~~~~~~
+
+The sums and the solve path are no wider than their ranges. Each stub adds
+``cw < 2^16``, ``|a| < 2^30``, ``|cw * os| < 2^32``, ``0 <= as * xs < 2^31``
+(``as`` has the sign of ``xs``) and ``|as * os| < 2^33``, which gives the widths
+below for six stubs. A removal takes one of the terms away, so the walk stays
+within them.
+
+====== ================== =======
+Sum    Range              Width
+====== ================== =======
+S0     below 6 * 2^16     19 u
+S1     below 6 * 2^30     34 s
+Sy     below 6 * 2^32     36 s
+S2     0 to 6 * 2^31      35 s
+Sxy    below 6 * 2^33     37 s
+====== ================== =======
+
+After normalization ``N0 < 2^17``, because ``S0 < 2^(17 + ew)`` before and after a
+removal, and ``0 <= N2 < 2^17``, while ``N1``, ``Ny`` and ``Nxy`` lie in -2^17 to
+2^17 - 1. Every product of *D*, *P* and *Q* is then at most 2^34 in magnitude, so
+the magnitudes of *D*, *P* and *Q* stay below 2^35 and each is held in 36 bits.
 
 Removal decision
 ~~~~~~~~~~~~~~~~
@@ -582,13 +608,14 @@ The chi-square thresholds minus the bend feature are formed one per cycle
 and shifted into a register chain of fifteen, in any order, because the code
 only counts the thresholds that the total reaches. Each is clamped to 0 to
 65535 on the way in. This changes no comparison, because ``f_rphi + f_rz``
-is at most 65534, and it keeps the comparators at 16 bits. Five comparators
-read chain positions 2, 5, 8, 11 and 14 at cycles 53, 54 and 55, and the
-chain shifts on at cycles 53 and 54, so the comparators see every threshold
-once. The candidate 16 cycles behind shifts the chain at the same cycles, so
-the extra shifts never move its thresholds. The results are counted as they
-arrive, and the last five are added to the count of the first ten on the way
-into the output register.
+is at most 65534, and it keeps the comparators at 16 bits. The sum
+``f_rphi + f_rz`` is registered with the two features at cycle 52, so the
+comparisons start from a register. Five comparators read chain positions 2,
+5, 8, 11 and 14 at cycles 53, 54 and 55, and the chain shifts on at cycles 53
+and 54, so the comparators see every threshold once. The candidate 16 cycles
+behind shifts the chain at the same cycles, so the extra shifts never move its
+thresholds. The results are counted as they arrive, and the last five are added
+to the count of the first ten on the way into the output register.
 
 Carry chains
 ~~~~~~~~~~~~
@@ -709,8 +736,8 @@ each seed.
 ================ ==========
 Resource         Per engine
 ================ ==========
-TRELLIS_COMB     6,414
-TRELLIS_FF       4,515
+TRELLIS_COMB     6,355
+TRELLIS_FF       4,484
 TRELLIS_DPR16X4  46
 DP16KD           6
 MULT18X18D       12

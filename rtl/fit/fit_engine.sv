@@ -47,12 +47,12 @@ module fit_engine
     return top;
   endfunction
 
-  function automatic logic [7:0] top_bit_less14(input logic [35:0] value);
-    logic [7:0] top;
-    top = 8'd49;
-    for (int i = 0; i < 36; i++)
-      if (value[i]) top = 8'(i - 14);
-    return top;
+  function automatic logic [7:0] bitlen_less14(input logic [13:0] value);
+    logic [7:0] length;
+    length = 8'(-14);
+    for (int i = 0; i < 14; i++)
+      if (value[i]) length = 8'(i - 13);
+    return length;
   endfunction
 
   // Left shift that brings the leading one of a magnitude to bit width - 1
@@ -353,12 +353,15 @@ module fit_engine
     return a_less ? a : b;
   endfunction
 
-  // Gains and exponents of both planes
-  logic [3:0] gain_phi, gain_z;
-  logic [4:0] ex_phi, ey_phi, ex_z, ey_z;
-  logic [4:0] shift_x_phi, shift_o_phi, shift_x_z, shift_o_z;
+  // Gains and exponents of both planes. The stream scales by the r-phi gain and
+  // shifts and takes the r-z ones after its last r-phi stub, so that no select
+  // sits in front of the shifters.
+  logic [3:0] serial_gain, gain_z;
+  logic [7:0] ex_phi, ex_z;
+  logic [4:0] ey_phi, ey_z;
+  logic [4:0] serial_shift_x, serial_shift_o, shift_x_z, shift_o_z;
   // Shift offsets of the P and Q scaling, top + offset before the clamp. The P
-  // offset holds ex - ey, and the 14 is taken off the top bit instead.
+  // offset holds ex - ey - 14, because ex_phi and ex_z keep ex - 14.
   logic [7:0] offset_p1, offset_q1, offset_pz1, offset_qz1;
   logic [7:0] offset_p_phi, offset_q_phi, offset_p_z, offset_q_z;
   logic [7:0] exponent_gap_phi, exponent_gap_z;
@@ -366,11 +369,11 @@ module fit_engine
   logic [1:0] gap_link;
   /* verilator lint_on UNUSEDSIGNAL */
   fit_carry_add #(.WIDTH(8), .SUBTRACT(1'b1)) u_gap_phi (
-    .a(8'(ex_phi)), .b(8'(ey_phi)), .carry_in(1'b0), .sum(exponent_gap_phi),
+    .a(ex_phi), .b(8'(ey_phi)), .carry_in(1'b0), .sum(exponent_gap_phi),
     .carry_out(gap_link[0])
   );
   fit_carry_add #(.WIDTH(8), .SUBTRACT(1'b1), .LINKED(1'b1)) u_gap_z (
-    .a(8'(ex_z)), .b(8'(ey_z)), .carry_in(gap_link[0]), .sum(exponent_gap_z),
+    .a(ex_z), .b(8'(ey_z)), .carry_in(gap_link[0]), .sum(exponent_gap_z),
     .carry_out(gap_link[1])
   );
 
@@ -399,18 +402,22 @@ module fit_engine
 
   always_ff @(posedge clk)
     if (s[2]) begin
-      gain_phi <= min_code(min_code(min_code(code1[0], code1[1]), min_code(code1[2], code1[3])),
-                           min_code(code1[4], code1[5]));
+      serial_gain <= min_code(min_code(min_code(code1[0], code1[1]), min_code(code1[2], code1[3])),
+                              min_code(code1[4], code1[5]));
       gain_z   <= min_code(min_code(code_z1[0], code_z1[1]), code_z1[2]);
-      ex_phi   <= 5'(bitlen(40'(or_x)));
+      ex_phi   <= bitlen_less14(or_x);
       ey_phi   <= 5'(bitlen(40'(or_y)));
-      ex_z     <= 5'(bitlen(40'(or_xz)));
+      ex_z     <= bitlen_less14(or_xz);
       ey_z     <= 5'(bitlen(40'(or_u)));
       // own registers for the scaling shifts, placed with the sums
-      shift_x_phi <= headroom(16'(or_x), 14);
-      shift_o_phi <= headroom(or_y, 16);
+      serial_shift_x <= headroom(16'(or_x), 14);
+      serial_shift_o <= headroom(or_y, 16);
       shift_x_z   <= headroom(16'(or_xz), 14);
       shift_o_z   <= headroom(or_u, 16);
+    end else if (s[8]) begin
+      serial_gain    <= gain_z;
+      serial_shift_x <= shift_x_z;
+      serial_shift_o <= shift_o_z;
     end
 
   // ------------------------------------------------------------------------
@@ -420,7 +427,7 @@ module fit_engine
   logic [15:0] serial_w;
   logic signed [13:0] serial_x;
   logic signed [15:0] serial_o;
-  logic serial_z, serial_on, product_on;
+  logic serial_on, product_on;
 
   // The weight word of each stub arrives from the table one cycle after its address
   always_ff @(posedge clk) begin
@@ -439,21 +446,15 @@ module fit_engine
     serial_w <= !used ? 16'd0 : |s[10:8] ? word_data[31:16] : word_data[15:0];
     serial_x <= x;
     serial_o <= o;
-    serial_z <= s[8] | s[9] | s[10];
     // Register the operand enables of the stub stream, which are wide ORs of strobes
     serial_on <= |s[10:2];
     product_on <= |s[12:4];
   end
 
-  logic [3:0] serial_gain;
-  logic [4:0] serial_shift_x, serial_shift_o;
   logic [15:0] serial_cw;
   logic signed [14:0] serial_xs;
   logic signed [16:0] serial_os;
   always_comb begin
-    serial_gain    = serial_z ? gain_z : gain_phi;
-    serial_shift_x = serial_z ? shift_x_z : shift_x_phi;
-    serial_shift_o = serial_z ? shift_o_z : shift_o_phi;
     serial_cw      = serial_w << serial_gain;
     serial_xs      = 15'(serial_x) <<< serial_shift_x;
     serial_os      = 17'(serial_o) <<< serial_shift_o;
@@ -488,30 +489,37 @@ module fit_engine
   end
 
   // Accumulate the r-phi stubs, then the r-z stubs on the same adders
-  logic [19:0]        acc0, hold0;
-  logic signed [35:0] acc1, accy, hold1, holdy;
-  logic signed [37:0] acc2, accxy, hold2, holdxy;
+  // Six stubs give S0 < 6 * 2^16, |S1| < 6 * 2^30, |Sy| < 6 * 2^32, 0 <= S2 < 6 * 2^31
+  // and |Sxy| < 6 * 2^33, so the sums are 19 bits unsigned and 34, 36, 35 and 37
+  // bits signed. A removal takes one of the terms away and stays in range.
+  logic [18:0]        acc0, hold0;
+  logic signed [33:0] acc1, hold1;
+  logic signed [35:0] accy, holdy;
+  logic signed [34:0] acc2, hold2;
+  logic signed [36:0] accxy, holdxy;
 
-  logic [19:0]        next0;
-  logic signed [35:0] next1, nexty;
-  logic signed [37:0] next2, nextxy;
+  logic [18:0]        next0;
+  logic signed [33:0] next1;
+  logic signed [35:0] nexty;
+  logic signed [34:0] next2;
+  logic signed [36:0] nextxy;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] sum_link;
   /* verilator lint_on UNUSEDSIGNAL */
-  fit_carry_add #(.WIDTH(20)) u_add0 (
-    .a(acc0), .b(20'(term_w)), .carry_in(1'b0), .sum(next0), .carry_out(sum_link[0])
+  fit_carry_add #(.WIDTH(19)) u_add0 (
+    .a(acc0), .b(19'(term_w)), .carry_in(1'b0), .sum(next0), .carry_out(sum_link[0])
   );
-  fit_carry_add #(.WIDTH(36)) u_add1 (
-    .a(acc1), .b(36'(term_a)), .carry_in(1'b0), .sum(next1), .carry_out(sum_link[1])
+  fit_carry_add #(.WIDTH(34)) u_add1 (
+    .a(acc1), .b(34'(term_a)), .carry_in(1'b0), .sum(next1), .carry_out(sum_link[1])
   );
   fit_carry_add #(.WIDTH(36)) u_addy (
     .a(accy), .b(36'(term_wy)), .carry_in(1'b0), .sum(nexty), .carry_out(sum_link[2])
   );
-  fit_carry_add #(.WIDTH(38)) u_add2 (
-    .a(acc2), .b(38'(mp[2])), .carry_in(1'b0), .sum(next2), .carry_out(sum_link[3])
+  fit_carry_add #(.WIDTH(35)) u_add2 (
+    .a(acc2), .b(35'(mp[2])), .carry_in(1'b0), .sum(next2), .carry_out(sum_link[3])
   );
-  fit_carry_add #(.WIDTH(38)) u_addxy (
-    .a(accxy), .b(38'(mp[3])), .carry_in(1'b0), .sum(nextxy), .carry_out(chain_end[1])
+  fit_carry_add #(.WIDTH(37)) u_addxy (
+    .a(accxy), .b(37'(mp[3])), .carry_in(1'b0), .sum(nextxy), .carry_out(chain_end[1])
   );
 
   // Clear each accumulator a cycle before its first stub, in the cycle that
@@ -560,29 +568,30 @@ module fit_engine
 
   // Select among the three fixed shifts, because a computed shift amount would
   // build full barrel shifters
-  function automatic norm_t normalize(input logic [19:0] sum0, input logic signed [35:0] sum1,
-                                      input logic signed [37:0] sum2, input logic signed [35:0] sumy,
-                                      input logic signed [37:0] sumxy, input logic [1:0] ew);
+  function automatic norm_t normalize(input logic [18:0] sum0, input logic signed [33:0] sum1,
+                                      input logic signed [34:0] sum2, input logic signed [35:0] sumy,
+                                      input logic signed [36:0] sumxy, input logic [1:0] ew);
     norm_t n;
     logic signed [22:0] wide2, widexy;
-    // N1 and Ny always fit, because |S1| <= S0 * 2^14 and |Sy| <= S0 * 2^16
+    // N1 and Ny always fit, because |S1| <= S0 * 2^14 and |Sy| <= S0 * 2^16, and
+    // N0 < 2^17, because S0 < 2^(17 + ew) before a removal and after it
     case (ew)
       2'd0: begin
-        n.n0 = 18'(sum0);
+        n.n0 = 18'(sum0[16:0]);
         n.n1 = 18'(sum1 >>> 14);
         n.ny = 18'(sumy >>> 16);
         wide2 = 23'(sum2 >>> 15);
         widexy = 23'(sumxy >>> 17);
       end
       2'd1: begin
-        n.n0 = 18'(sum0 >> 1);
+        n.n0 = 18'(sum0[17:1]);
         n.n1 = 18'(sum1 >>> 15);
         n.ny = 18'(sumy >>> 17);
         wide2 = 23'(sum2 >>> 16);
         widexy = 23'(sumxy >>> 18);
       end
       default: begin
-        n.n0 = 18'(sum0 >> 2);
+        n.n0 = 18'(sum0[18:2]);
         n.n1 = 18'(sum1 >>> 16);
         n.ny = 18'(sumy >>> 18);
         wide2 = 23'(sum2 >>> 17);
@@ -599,7 +608,7 @@ module fit_engine
 
   logic [1:0] ew_phi;
   always_ff @(posedge clk)
-    if (s[12]) ew_phi <= weight_exponent(hold0[19:17]);
+    if (s[12]) ew_phi <= weight_exponent({1'b0, hold0[18:17]});
 
   // The first fit and the refit r-phi plane take their operands from one register,
   // written at cycles 13 and 32 and read in the two cycles after
@@ -621,14 +630,21 @@ module fit_engine
   endfunction
 
   typedef struct packed {
-    logic signed [36:0] value;
-    logic [2:0]         bits;
+    logic        sign;
+    logic        high_fits;
+    logic [24:0] low;
+    logic [2:0]  bits;
   } coarse_t;
 
-  // Shift right by a clamped amount, whole bytes first
-  function automatic coarse_t coarse_right(input logic signed [36:0] value, input logic [4:0] amount);
+  // Shift right by a clamped amount, whole bytes first. Only bits 24 to 0 of the
+  // shifted value pass on, with a flag that bits 35 to 24 all equal the sign,
+  // which is found on the unshifted value.
+  function automatic coarse_t coarse_right(input logic signed [35:0] value, input logic [4:0] amount);
     coarse_t c;
-    c.value = value >>> {amount[4:3], 3'd0};
+    c.sign = value[35];
+    c.high_fits = amount[4] || (amount[3] ? value[35:32] == {4{value[35]}}
+                                          : value[35:24] == {12{value[35]}});
+    c.low = 25'(value >>> {amount[4:3], 3'd0});
     c.bits = amount[2:0];
     return c;
   endfunction
@@ -636,16 +652,15 @@ module fit_engine
   // Decide the saturation from the unshifted bits, which fit when every bit from
   // 17 + bits up equals the sign, so only the 18 result bits pass the shifter
   function automatic logic signed [17:0] fine_sat(input coarse_t c);
-    logic sign, fits;
+    logic fits;
     logic [17:0] window;
-    logic [36:0] value;
-    value = c.value;
-    sign = value[36];
-    fits = value[36:24] == {13{sign}};
+    logic [24:0] low;
+    low = c.low;
+    fits = c.high_fits;
     for (int i = 0; i < 7; i++)
-      if (i >= 32'(c.bits)) fits &= value[17 + i] == sign;
-    window = 18'(value[24:0] >> c.bits);
-    return fits ? 18'(window) : sign ? -18'sd131072 : 18'sd131071;
+      if (i >= 32'(c.bits)) fits &= low[17 + i] == c.sign;
+    window = 18'(low >> c.bits);
+    return fits ? 18'(window) : c.sign ? -18'sd131072 : 18'sd131071;
   endfunction
 
   logic [16:0] y0;
@@ -749,11 +764,11 @@ module fit_engine
   } terms_t;
 
   typedef struct packed {
-    logic [19:0]        s0;
-    logic signed [35:0] s1;
-    logic signed [37:0] s2;
+    logic [18:0]        s0;
+    logic signed [33:0] s1;
+    logic signed [34:0] s2;
     logic signed [35:0] sy;
-    logic signed [37:0] sxy;
+    logic signed [36:0] sxy;
   } sums_t;
 
   // Keep every stub's terms in a free-running circular buffer of 16 entries. An
@@ -807,7 +822,7 @@ module fit_engine
     drop_terms.wy  <= keep ? '0 : 34'(signed'(term_rd[79:47]));
     drop_terms.axx <= keep ? '0 : 36'(signed'(term_rd[111:80]));
     drop_terms.axy <= keep ? '0 : 36'(signed'(term_rd[145:112]));
-    drop_ew_a  <= |s[18:15] ? weight_exponent(acc0[19:17]) : ew_phi;
+    drop_ew_a  <= |s[18:15] ? weight_exponent({1'b0, acc0[18:17]}) : ew_phi;
   end
 
   // Subtract the stub's terms from its plane's sums, then normalize in the next
@@ -817,7 +832,8 @@ module fit_engine
   sums_t drop_diff;
   logic [1:0] drop_ew_b;
   logic walk_z;
-  logic signed [37:0] walk2, walkxy;
+  logic signed [34:0] walk2;
+  logic signed [36:0] walkxy;
   sums_t drop_next;
   assign walk_z = |s[19:16];
   assign walk2  = walk_z ? acc2 : hold2;
@@ -826,30 +842,30 @@ module fit_engine
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] walk_link;
   /* verilator lint_on UNUSEDSIGNAL */
-  fit_select_sub #(.WIDTH(20)) u_walk0 (
-    .select(walk_z), .high(acc0), .low(hold0), .subtrahend(20'(drop_terms.w)),
+  fit_select_sub #(.WIDTH(19)) u_walk0 (
+    .select(walk_z), .high(acc0), .low(hold0), .subtrahend(19'(drop_terms.w)),
     .carry_in(1'b0), .difference(drop_next.s0), .carry_out(walk_link[0])
   );
-  fit_select_sub #(.WIDTH(36), .LINKED(1'b1)) u_walk1 (
-    .select(walk_z), .high(acc1), .low(hold1), .subtrahend(36'(drop_terms.a)),
+  fit_select_sub #(.WIDTH(34), .LINKED(1'b1)) u_walk1 (
+    .select(walk_z), .high(acc1), .low(hold1), .subtrahend(34'(drop_terms.a)),
     .carry_in(walk_link[0]), .difference(drop_next.s1), .carry_out(walk_link[1])
   );
   fit_select_sub #(.WIDTH(36), .LINKED(1'b1)) u_walky (
     .select(walk_z), .high(accy), .low(holdy), .subtrahend(36'(drop_terms.wy)),
     .carry_in(walk_link[1]), .difference(drop_next.sy), .carry_out(walk_link[2])
   );
-  fit_select_sub #(.WIDTH(38)) u_walk2 (
-    .select(s[12]), .high(next2), .low(walk2), .subtrahend(38'(drop_terms.axx)),
+  fit_select_sub #(.WIDTH(35)) u_walk2 (
+    .select(s[12]), .high(next2), .low(walk2), .subtrahend(35'(drop_terms.axx)),
     .carry_in(1'b0), .difference(drop_next.s2), .carry_out(walk_link[3])
   );
-  fit_select_sub #(.WIDTH(38)) u_walkxy (
-    .select(s[12]), .high(nextxy), .low(walkxy), .subtrahend(38'(drop_terms.axy)),
+  fit_select_sub #(.WIDTH(37)) u_walkxy (
+    .select(s[12]), .high(nextxy), .low(walkxy), .subtrahend(37'(drop_terms.axy)),
     .carry_in(1'b0), .difference(drop_next.sxy), .carry_out(chain_end[3])
   );
 
   always_ff @(posedge clk) begin
     drop_diff <= drop_next;
-    drop_ew_b <= s[12] ? weight_exponent(hold0[19:17]) : drop_ew_a;
+    drop_ew_b <= s[12] ? weight_exponent({1'b0, hold0[18:17]}) : drop_ew_a;
   end
 
   // Store the refit operands of every removal and of none at fixed entries. The
@@ -1122,26 +1138,26 @@ module fit_engine
   // from cycle 35 and the r-z plane from 36. They pass every stage at distinct phases
   // of the 16-cycle grid, so no stage is claimed twice.
 
-  logic signed [36:0] det2, pnum2, qnum2;
-  logic [36:0] qnum2_next;
-  fit_select_sub #(.WIDTH(37)) u_qnum (
-    .select(s[37]), .high(37'(mp[9])), .low(37'(mp[2])), .subtrahend(s[37] ? 37'(mp[10]) : 37'(mp[3])),
+  // N0 < 2^17, 0 <= N2 < 2^17 and |N1|, |Ny|, |Nxy| <= 2^17 keep |D|, |P| and |Q|
+  // below 2^35, so each fits 36 bits
+  logic signed [35:0] det2, pnum2, qnum2;
+  logic [35:0] qnum2_next;
+  fit_select_sub #(.WIDTH(36)) u_qnum (
+    .select(s[37]), .high(mp[9]), .low(mp[2]), .subtrahend(s[37] ? mp[10] : mp[3]),
     .carry_in(1'b0), .difference(qnum2_next), .carry_out(chain_end[11])
   );
   logic [5:0] top2;
-  logic [7:0] top2_p;
   logic       shift_link;
   logic degenerate1, degenerate2_phi, degenerate2_z;
   logic [7:0] offset_p2, offset_q2;
 
   always_ff @(posedge clk) begin
     if (s[16] || s[35] || s[36])
-      det2 <= s[36] ? 37'(mp[7]) - 37'(mp[8]) : 37'(mp[0]) - 37'(mp[1]);
+      det2 <= s[36] ? mp[7] - mp[8] : mp[0] - mp[1];
     if (s[17] || s[36] || s[37]) begin
-      pnum2 <= s[37] ? 37'(mp[7]) - 37'(mp[8]) : 37'(mp[0]) - 37'(mp[1]);
+      pnum2 <= s[37] ? mp[7] - mp[8] : mp[0] - mp[1];
       qnum2 <= signed'(qnum2_next);
       top2   <= top_bit(det2[35:0]);
-      top2_p <= top_bit_less14(det2[35:0]);
     end
     if (s[17]) degenerate1 <= det2 <= 0;
     if (s[36]) degenerate2_phi <= det2 <= 0;
@@ -1153,7 +1169,7 @@ module fit_engine
 
   logic [7:0] shift_p2, shift_q2;
   fit_carry_add #(.WIDTH(8)) u_shift_p (
-    .a(top2_p), .b(offset_p2), .carry_in(gap_link[1]), .sum(shift_p2), .carry_out(shift_link)
+    .a(8'(top2)), .b(offset_p2), .carry_in(gap_link[1]), .sum(shift_p2), .carry_out(shift_link)
   );
   fit_carry_add #(.WIDTH(8), .LINKED(1'b1)) u_shift_q (
     .a(8'(top2)), .b(offset_q2), .carry_in(shift_link), .sum(shift_q2), .carry_out(chain_end[2])
@@ -1283,7 +1299,8 @@ module fit_engine
   logic [20:0] chi_a, chi_b;
   logic [21:0] chi_phi;
   logic        over_a, over_b, over_phi;
-  logic [14:0] f_rphi, f_rz, f_bend_hold;
+  logic [14:0] f_rphi, f_rz, f_bend_hold, f_rphi_next, f_rz_next;
+  logic [15:0] partial, partial_next;
   logic [4:0]  chi_reached;
   logic [3:0]  reached_count;
   logic [2:0]  reached_now;
@@ -1336,20 +1353,26 @@ module fit_engine
       over_phi <= over_a | over_b | (|mp[10][35:19]) | square_over[3];
     end
     if (s[52]) begin
-      f_rphi <= over_phi ? 15'd32767 : feature_of(23'(chi_phi));
-      f_rz   <= over_a ? 15'd32767 : feature_of(23'(chi_a));
+      f_rphi  <= f_rphi_next;
+      f_rz    <= f_rz_next;
+      partial <= partial_next;
     end
     // Count the comparisons as they are made, so the last five add to a registered count
     if (s[53]) reached_count <= 4'(reached_now);
     if (s[54]) reached_count <= add_gates(reached_count, 4'(reached_now));
   end
 
+  // Add the two features as they are registered, so the comparisons start from a
+  // register
+  assign f_rphi_next = over_phi ? 15'd32767 : feature_of(23'(chi_phi));
+  assign f_rz_next   = over_a ? 15'd32767 : feature_of(23'(chi_a));
+  fit_carry_add #(.WIDTH(16)) u_partial (
+    .a(16'(f_rphi_next)), .b(16'(f_rz_next)), .carry_in(1'b0), .sum(partial_next),
+    .carry_out(chain_end[7])
+  );
+
   // Compare chain positions 2, 5, 8, 11 and 14 with the total at cycles 53 to 55.
   // With the chain shifting in between, they see all fifteen thresholds.
-  logic [15:0] partial;
-  fit_carry_add #(.WIDTH(16)) u_partial (
-    .a(16'(f_rphi)), .b(16'(f_rz)), .carry_in(1'b0), .sum(partial), .carry_out(chain_end[7])
-  );
   always_comb
     for (int k = 0; k < 5; k++) chi_reached[k] = partial >= threshold_left[3 * k + 2];
   assign reached_now = 3'(count_ones(15'(chi_reached)));
@@ -1467,8 +1490,12 @@ module fit_engine
 
     // first fit tail, first residuals, bend, refit r-phi determinant
     for (int k = 0; k < 3; k++) begin
-      if (s[25] || s[26]) begin a[4 + k] |= slope1; b[4 + k] |= 18'(xb[s[25] ? k : k + 3]); end
-      if (s[27] || s[28]) begin a[4 + k] |= res1[k]; b[4 + k] |= 18'(spb[s[27] ? k : k + 3]); end
+      if (s[25] || s[26]) a[4 + k] |= slope1;
+      if (s[25]) b[4 + k] |= 18'(xb[k]);
+      if (s[26]) b[4 + k] |= 18'(xb[k + 3]);
+      if (s[27] || s[28]) a[4 + k] |= res1[k];
+      if (s[27]) b[4 + k] |= 18'(spb[k]);
+      if (s[28]) b[4 + k] |= 18'(spb[k + 3]);
       if (s[29] || s[30]) begin a[4 + k] |= bend_op[k]; b[4 + k] |= rinv1; end
       if (s[31] || s[32]) begin a[4 + k] |= db_op[k]; b[4 + k] |= db_op[k]; end
     end

@@ -128,6 +128,45 @@ def garbage(rng, count):
     return cases
 
 
+def saturating(rng, count):
+    """Random candidates whose P or Q saturates after a byte step of exactly one byte."""
+    solve = F.solve
+    found = []
+
+    # Watch the numerators that the reference solves, without changing its result
+    def watch(total, exps, exp_w):
+        s0, s1, s2, sy, sxy = total
+        exp_x, exp_y = exps
+        n0 = s0 >> exp_w
+        n1 = F.sat(s1 >> (exp_w + 14), 18)
+        n2 = F.sat(s2 >> (exp_w + 15), 18)
+        ny = F.sat(sy >> (exp_w + 16), 18)
+        nxy = F.sat(sxy >> (exp_w + 17), 18)
+        det = n0 * n2 - n1 * n1
+        if det > 0:
+            top = det.bit_length() - 1
+            for value, amount in ((n0 * nxy - n1 * ny, F.clamp(top + exp_x - exp_y - 14, 0, 31)),
+                                  (n2 * ny - n1 * nxy, F.clamp(top - exp_y - 1, 0, 31))):
+                if 8 <= amount <= 15 and value >> 32 != (-1 if value < 0 else 0):
+                    found.append(amount)
+        return solve(total, exps, exp_w)
+
+    # Draw random fields until enough candidates take that path
+    tables = F.default_tables()
+    cases = []
+    F.solve = watch
+    try:
+        while len(cases) < count:
+            for _, cand in garbage(rng, 1):
+                found.clear()
+                F.fit(cand, tables)
+                if found:
+                    cases.append((f"numerator saturation after a shift of {found[0]}", cand))
+    finally:
+        F.solve = solve
+    return cases
+
+
 def random_writes(rng):
     writes = []
     for index in range(128):
@@ -199,6 +238,7 @@ def main():
     rng = random.Random(args.seed)
 
     cases = directed(rng) + realistic(rng, args.count) + garbage(rng, args.count // 4)
+    cases += saturating(random.Random(args.seed + 1), 8)
     write_config(args.out, "default", F.default_writes(), cases, rng, DIRECTED_GAPS)
     cases = realistic(rng, args.count // 2) + garbage(rng, args.count // 2)
     write_config(args.out, "random_tables", random_writes(rng), cases, rng)

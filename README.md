@@ -76,7 +76,7 @@ the same way; the commits after it change only run records and documents.
 | SRAM capture ends on lock loss, playback paced by the slot timer at ±100 ppm | unit cases pass in Verilator and Icarus | `tb/unit/sram`, CI |
 | SRAM playback in place of the links | played events close and leave with their recorded sectors, every link clock stopped | `runs/tb-playback.md`, CI |
 | Every external interface has a timing budget with its assumed figures marked | 15 margins pass, 36 of 49 figures assumed | `runs/io-budget.md`, CI |
-| Unit timing a third above the processing clock (120 MHz) | scan 143.4 to 156.4, fit 127.7 to 129.1, scorer 127.4 to 131.5, conversion 158.1 to 160.8, sorter 139.0 to 146.5, register block 130.1 to 142.1 MHz | `runs/ooc-scan-area.md`, `runs/ooc-fit-r4.md`, `runs/ooc-scorer-area2.md`, `runs/ooc-rx-convert-area.md`, `runs/ooc-sorter-timer-area.md`, `runs/ooc-host-area.md` |
+| Unit timing a third above the processing clock (120 MHz) | scan 143.4 to 156.4, fit 130.5 to 137.2, scorer 127.4 to 131.5, conversion 158.1 to 160.8, sorter 139.0 to 146.5, register block 130.1 to 142.1 MHz | `runs/ooc-scan-area.md`, `runs/ooc-fit-r5.md`, `runs/ooc-scorer-area2.md`, `runs/ooc-rx-convert-area.md`, `runs/ooc-sorter-timer-area.md`, `runs/ooc-host-area.md` |
 | Other units a third above their clocks | frame former 169.2 and 171.2 MHz (160), MAC 183.2 to 212.1 MHz (165), SRAM controller 203.7 and 207.8 MHz on two of three seeds (200) | `runs/ooc-tx-link.md`, `runs/ooc-host-area.md` |
 | Netlist smoke test | the `average` case passes on the synthesized netlist of commit 00edfda, 51 counters agree | `runs/signoff-00edfda.md` |
 | Clock nets of the netlist each in one domain of the crossing table | 16 clock nets, checked in every pack | `runs/crossing-check-netlist.md`, CI |
@@ -91,8 +91,8 @@ the same way; the commits after it change only run records and documents.
    its logic before a full-size run is worth starting. No timing, hold, seed
    or routed crossing figure exists for the whole image, no clock is closed on
    the device and no bitstream packs from it, so `make pnr-seeds`, and with it
-   `make results`, fails its verdict. The largest units are the four fit engines (6,414 each,
-   `runs/ooc-fit-r4.md`) and the dispatcher (26,871, `runs/area-map.md`).
+   `make results`, fails its verdict. The largest units are the four fit engines (6,355 each,
+   `runs/ooc-fit-r5.md`) and the dispatcher (26,871, `runs/area-map.md`).
 2. **Dispatcher timing.** The dispatcher reaches 49 to 50 MHz out of context
    against 120 MHz (`runs/area-map.md`). The worst path runs from the walk's
    copy of the directory through the split step (19.9 ns), and the merge's own
