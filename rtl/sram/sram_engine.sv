@@ -255,16 +255,12 @@ module sram_engine #(
       bus_we_n     <= !(cmd_valid && cmd_write);
       bus_oe_n     <= !(mode[3] || mode[4]);
       bus_a        <= cmd_addr;
-      wd_pipe[1]   <= wd_pipe[0];
+      wd_pipe      <= {wd_pipe[0], cmd_data};
       we_pipe      <= {we_pipe[0], cmd_valid && cmd_write};
       bus_dq_out   <= wd_pipe[1];
       // Turn the driver on a cycle ahead of the data, because its enable
       // reaches the pins through fabric after the SRAM samples.
       bus_dq_drive <= we_pipe[0] || we_pipe[1];
-
-      // Keep the last written word between writes, so that the cycle in which
-      // the driver is on ahead of its data drives a known word
-      if (cmd_valid && cmd_write) wd_pipe[0] <= cmd_data;
     end
   end
 

@@ -288,13 +288,17 @@ function automatic string unknown_pin();
   return name;
 endfunction
 
-// Report the first unknown pin only, the ones after it are usually its consequence
+// Report the first unknown pin only, the ones after it are usually its consequence. Look again
+// 1 ps later, because a data pin is briefly z while its drive enable has already changed.
 always @(pin_bits or pins_armed)
   if (pins_armed && !pins_unknown && $isunknown(pin_bits)) begin
-    pins_unknown = 1'b1;
-    fail($sformatf("pins: %0s is unknown at %0.3f us, %0.3f us after the reset ended", unknown_pin(),
-                   $realtime / 1.0e6, ($realtime - pins_armed_time) / 1.0e6));
-    if ($test$plusargs("stop_at_unknown")) finish_case();
+    #0.001;
+    if (pins_armed && !pins_unknown && $isunknown(pin_bits)) begin
+      pins_unknown = 1'b1;
+      fail($sformatf("pins: %0s is unknown at %0.3f us, %0.3f us after the reset ended", unknown_pin(),
+                     $realtime / 1.0e6, ($realtime - pins_armed_time) / 1.0e6));
+      if ($test$plusargs("stop_at_unknown")) finish_case();
+    end
   end
 
 task automatic report_pins();
