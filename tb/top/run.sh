@@ -51,6 +51,9 @@ run_case() {
   fi
   rc=$(cat "$log.rc" 2>/dev/null || echo 1)
   seconds=$(( $(date +%s) - start ))
+
+  # Print the case's log in one piece, because the cases run side by side
+  cat "$log"
   if [ "$rc" = 0 ] && grep -q "^RESULT $name pass\$" "$log"; then
     echo "case $name: pass in ${seconds} s"
     echo pass > "$WORK/$name.verdict"
