@@ -69,12 +69,12 @@ the same way; the commits after it change only run records and documents.
 | The whole image packs for the LFE5U-85F | 83,306 of 83,640 LUT positions (99.6%), 203 of 208 block RAMs, 148 of 156 multipliers | `runs/ci-cb374c2.md` |
 | Relock within 100 µs of a 10 µs clock stop, no stale stub | 9.3 µs at the pins; case `clock_stop` passes in CI | `runs/tb-ci-third.md`, `runs/ooc-rx.md`, CI |
 | Output frame 456 to 600 transmit cycles after the last input word | every frame of the CI cases and of 2,995 rate slots | CI, `runs/signoff-00edfda.md` |
-| Top-level CI cases at the pins | 11 of 11 pass, every frame exact | CI |
+| Top-level CI cases at the pins | 19 of 19 pass, every frame exact, among them wrongly numbered frames, a bad frame before an align, 264 dropped stubs an event, link and processing resets with exact lock counts, a table write just before a reset, and playback started and ended in the middle of a candidate | CI, `runs/tb-event-building-defects.md` |
 | 120 million stubs per second | 3,000 slots at the full rate, 5,990 frames exact (commit 00edfda) | `runs/signoff-00edfda.md` |
-| Four-state run with no unknown output after reset | all 11 CI cases in Icarus (commit c4eee51) | `runs/icarus-all-cases.md` |
-| Line coverage of 90% | 98.48% with the unit benches counted (commit 00edfda) | `runs/signoff-00edfda.md` |
+| Four-state run with no unknown output after reset | all 19 CI cases in Icarus (commit 1138e92) | `runs/signoff-1138e92.md` |
+| Line coverage of 90% | 98.65% with the unit benches counted (commit 1138e92) | `runs/signoff-1138e92.md` |
 | SRAM capture ends on lock loss, playback paced by the slot timer at ±100 ppm | unit cases pass in Verilator and Icarus | `tb/unit/sram`, CI |
-| SRAM playback in place of the links | played events close and leave with their recorded sectors, every link clock stopped | `runs/tb-playback.md`, CI |
+| SRAM playback in place of the links | played events close and leave with their recorded sectors, every link clock stopped; at the image's pins a loop loaded over the register bus plays exact tracks, and the live events after it are exact | `runs/tb-playback.md`, `runs/tb-event-building-defects.md`, CI |
 | Every external interface has a timing budget with its assumed figures marked | 15 margins pass, 36 of 49 figures assumed | `runs/io-budget.md`, CI |
 | Unit timing a third above the processing clock (120 MHz) | scan 143.4 to 156.4, fit 130.5 to 137.2, scorer 127.4 to 131.5, conversion 158.1 to 160.8, sorter 139.0 to 146.5, register block 130.1 to 142.1 MHz | `runs/ooc-scan-area.md`, `runs/ooc-fit-r5.md`, `runs/ooc-scorer-area2.md`, `runs/ooc-rx-convert-area.md`, `runs/ooc-sorter-timer-area.md`, `runs/ooc-host-area.md` |
 | Other units a third above their clocks | frame former 169.2 and 171.2 MHz (160), MAC 183.2 to 212.1 MHz (165), SRAM controller 203.7 and 207.8 MHz on two of three seeds (200) | `runs/ooc-tx-link.md`, `runs/ooc-host-area.md` |
@@ -109,9 +109,9 @@ the same way; the commits after it change only run records and documents.
    estimates were not used as limits.
 5. **SRAM and playback.** Every SRAM figure of the interface budget is assumed,
    and the routed tristate delay comes from the SRAM pins placed alone
-   (`runs/io-budget.md`). The image-level playback case checks sectors and
-   counters, not tracks against the bit-exact model, and no top-level case
-   captures a link, so the capture taps are checked only by lint and synthesis.
+   (`runs/io-budget.md`). No top-level case captures a link, so the capture
+   taps are checked only by lint and synthesis, and the playback cases refuse
+   link skews and faults, which their planner does not model.
 6. **Slot timer a third above its clock.** The slot timer reaches 135.8 to
    149.3 MHz out of context against 160 MHz (120 MHz transmit clock,
    `runs/ooc-sorter-timer-area.md`); the limit is the phase-shift path into the
@@ -119,9 +119,10 @@ the same way; the commits after it change only run records and documents.
 7. **Netlist smoke test, one case.** Only the `average` case runs on the
    synthesized netlist (`runs/signoff-00edfda.md`), and the netlist run is
    two-state, so it cannot see an unknown value.
-8. **Coverage from the top level alone** is 86.56%, because the top-level
+8. **Coverage from the top level alone** is 89.43%, because the top-level
    bench drives the register bus through simulation ports and leaves the MAC
-   at 31 to 62% (`runs/signoff-00edfda.md`).
+   at 31 to 62%, and the conversion stays at 60.7% with its unit bench counted,
+   for a reason not yet found (`runs/signoff-1138e92.md`).
 9. **Interface budgets rest on assumed figures, and routed checks.** 36 of
    the 49 figures of `doc/io_timing.rst` are assumed, among them the centered
    receive window with the new input delay cells and the compensation of the
@@ -157,3 +158,9 @@ the same way; the commits after it change only run records and documents.
     checks each pair with the limit each stub arrived with, and the bit-exact
     model, which takes one value per event, does not follow that case
     (`doc/spec/dispatch.rst`). Tables are written only in the configure state.
+17. **A link that locks after the align command** takes no part in the
+    choice. If it is the latest link, its sector can be empty in every event
+    until the host aligns again; the interface tells the host to read `LOCK`
+    before and after the align (`doc/clocks_and_resets.rst`).
+18. **Design-level planted faults outside CI.** `tb/top/selftest/plant_design.sh`
+    catches its 7 faults (commit a5ff380) but is not part of `make test`.
