@@ -53,9 +53,8 @@ when the content of their inputs changes.
 Every figure below names its run record in `runs/`, and each record names the
 commit or tree it was made on. The CI figures (lint, model tests, pins,
 interface budget, unit benches, top-level cases, packing, planted faults) are
-from the CI run on commit cb374c2 (`runs/ci-cb374c2.md`). The CI run on
-commit 77aaa0f, which adds the netlist smoke flow's models and probes, passed
-the same way; the commits after it change only run records and documents.
+from the CI run on commit df3b6a2 (`runs/ci-df3b6a2.md`); the commits after it
+change only run records and documents.
 
 ### Met
 
@@ -66,11 +65,11 @@ the same way; the commits after it change only run records and documents.
 | Fit and scorer load under 75% | 55.8% each | `runs/models-efficiency.md` |
 | Host protocol model-checked before the MAC RTL | rules pass, three earlier rule sets fail | `runs/murphi.md` |
 | Pins on the device's balls, LVDS on A/B pairs, clocks on their pins, every LVDS input terminated on the die (`DIFFRESISTOR=100`), frozen | `make pins` passes, 139 ports, 29 inputs terminated | `runs/pins-check.md`, CI |
-| The whole image packs for the LFE5U-85F | 83,306 of 83,640 LUT positions (99.6%), 203 of 208 block RAMs, 148 of 156 multipliers | `runs/ci-cb374c2.md` |
+| The whole image packs for the LFE5U-85F | 83,161 of 83,640 LUT positions (99.4%), 203 of 208 block RAMs, 148 of 156 multipliers | `runs/ci-df3b6a2.md` |
 | Relock within 100 µs of a 10 µs clock stop, no stale stub | 9.3 µs at the pins; case `clock_stop` passes in CI | `runs/tb-ci-third.md`, `runs/ooc-rx.md`, CI |
-| Output frame 456 to 600 transmit cycles after the last input word | every frame of the CI cases and of 2,995 rate slots | CI, `runs/signoff-00edfda.md` |
+| Output frame 456 to 600 transmit cycles after the last input word | every frame of the CI cases and of 2,995 rate slots | CI, `runs/signoff-1138e92.md` |
 | Top-level CI cases at the pins | 19 of 19 pass, every frame exact, among them wrongly numbered frames, a bad frame before an align, 264 dropped stubs an event, link and processing resets with exact lock counts, a table write just before a reset, and playback started and ended in the middle of a candidate | CI, `runs/tb-event-building-defects.md` |
-| 120 million stubs per second | 3,000 slots at the full rate, 5,990 frames exact (commit 00edfda) | `runs/signoff-00edfda.md` |
+| 120 million stubs per second | 3,000 slots at the full rate, 5,990 frames exact (commit df3b6a2) | `runs/signoff-1138e92.md` |
 | Four-state run with no unknown output after reset | all 19 CI cases in Icarus (commit 1138e92) | `runs/signoff-1138e92.md` |
 | Line coverage of 90% | 98.65% with the unit benches counted (commit 1138e92) | `runs/signoff-1138e92.md` |
 | SRAM capture ends on lock loss, playback paced by the slot timer at ±100 ppm | unit cases pass in Verilator and Icarus | `tb/unit/sram`, CI |
@@ -78,12 +77,12 @@ the same way; the commits after it change only run records and documents.
 | Every external interface has a timing budget with its assumed figures marked | 15 margins pass, 36 of 49 figures assumed | `runs/io-budget.md`, CI |
 | Unit timing a third above the processing clock (120 MHz) | scan 143.4 to 156.4, fit 130.5 to 137.2, scorer 127.4 to 131.5, conversion 158.1 to 160.8, sorter 139.0 to 146.5, register block 130.1 to 142.1 MHz | `runs/ooc-scan-area.md`, `runs/ooc-fit-r5.md`, `runs/ooc-scorer-area2.md`, `runs/ooc-rx-convert-area.md`, `runs/ooc-sorter-timer-area.md`, `runs/ooc-host-area.md` |
 | Other units a third above their clocks | frame former 169.2 and 171.2 MHz (160), MAC 183.2 to 212.1 MHz (165), SRAM controller 203.7 and 207.8 MHz on two of three seeds (200) | `runs/ooc-tx-link.md`, `runs/ooc-host-area.md` |
-| Netlist smoke test | the `average` case passes on the synthesized netlist of commit 00edfda, 51 counters agree | `runs/signoff-00edfda.md` |
+| Netlist smoke test | the `average` case passes on the synthesized netlist of commit df3b6a2, 51 counters agree | `runs/signoff-1138e92.md` |
 | Clock nets of the netlist each in one domain of the crossing table | 16 clock nets, checked in every pack | `runs/crossing-check-netlist.md`, CI |
 
 ### Open and known issues
 
-1. **The image does not place.** It packs to 99.6% of the device's LUT
+1. **The image does not place.** It packs to 99.4% of the device's LUT
    positions, 97.6% of its block RAMs and 94.9% of its multipliers. On seeds
    7, 11 and 23 the static placer settled at about 15% overlap and its strict
    legalisation had not ended after more than an hour, when the runs were
@@ -117,12 +116,14 @@ the same way; the commits after it change only run records and documents.
    `runs/ooc-sorter-timer-area.md`); the limit is the phase-shift path into the
    event-number adder.
 7. **Netlist smoke test, one case.** Only the `average` case runs on the
-   synthesized netlist (`runs/signoff-00edfda.md`), and the netlist run is
+   synthesized netlist (`runs/signoff-1138e92.md`), and the netlist run is
    two-state, so it cannot see an unknown value.
 8. **Coverage from the top level alone** is 89.43%, because the top-level
    bench drives the register bus through simulation ports and leaves the MAC
-   at 31 to 62%, and the conversion stays at 60.7% with its unit bench counted,
-   for a reason not yet found (`runs/signoff-1138e92.md`).
+   at 31 to 62%. The conversion stays at 60.7% with its unit bench counted,
+   because its 44 lines without a hit are the bodies of six functions: four
+   are evaluated only at elaboration, and two are called from continuous
+   assignments, for which Verilator records no hit (`runs/signoff-1138e92.md`).
 9. **Interface budgets rest on assumed figures, and routed checks.** 36 of
    the 49 figures of `doc/io_timing.rst` are assumed, among them the centered
    receive window with the new input delay cells and the compensation of the
