@@ -263,10 +263,9 @@ unit tests on each, which must then fail. The results are in record
 Known issues
 ------------
 
-- The counts are not wired to the register block, which has no free input.
-- The RGMII pin timing (the PHY's receive clock delay, the input and output
-  delays of the DDR cells) has no budget yet, and the pairing of the IDDRX1F
-  outputs follows the simulation model, not a run on the device.
+- The RGMII pin timing rests on assumed figures (:doc:`../io_timing`), and the
+  pairing of the IDDRX1F outputs follows the simulation model, not a run on
+  the device.
 - The wrap of the sequence number from 65535 to 1 is not covered by a test.
 - An entry that the register block takes just before a processing base reset
   can take effect although the response reports it as refused.

@@ -91,7 +91,7 @@ change only run records and documents.
    or routed crossing figure exists for the whole image, no clock is closed on
    the device and no bitstream packs from it, so `make pnr-seeds`, and with it
    `make results`, fails its verdict. The largest units are the four fit engines (6,355 each,
-   `runs/ooc-fit-r5.md`) and the dispatcher (26,871, `runs/area-map.md`).
+   `runs/ooc-fit-r5.md`) and the dispatcher (27,201, `runs/tb-event-building-defects.md`).
 2. **Dispatcher timing.** The dispatcher reaches 49 to 50 MHz out of context
    against 120 MHz (`runs/area-map.md`). The worst path runs from the walk's
    copy of the directory through the split step (19.9 ns), and the merge's own
