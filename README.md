@@ -83,10 +83,13 @@ change only run records and documents.
 ### Open and known issues
 
 1. **The image does not place.** It packs to 99.4% of the device's LUT
-   positions, 97.6% of its block RAMs and 94.9% of its multipliers. On seeds
+   positions, 97.6% of its block RAMs and 94.9% of its multipliers. At 99.6%
+   (commit 00edfda), on seeds
    7, 11 and 23 the static placer settled at about 15% overlap and its strict
    legalisation had not ended after more than an hour, when the runs were
-   stopped (`runs/pnr-full-00edfda.md`). The image must lose about a tenth of
+   stopped (`runs/pnr-full-00edfda.md`). At 99.4% the analytic placer found
+   no legal site for a flip-flop within minutes (`runs/pnr-heap-df3b6a2.md`).
+   The image must lose about a tenth of
    its logic before a full-size run is worth starting. No timing, hold, seed
    or routed crossing figure exists for the whole image, no clock is closed on
    the device and no bitstream packs from it, so `make pnr-seeds`, and with it
