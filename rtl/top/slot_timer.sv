@@ -99,6 +99,7 @@ module slot_timer
   logic [7:0]      best;
   logic [1:0]      pick;
   logic            pick_ok;
+  logic            above, above_next;
   logic            pick_better;
   logic            search_end;
 
@@ -116,15 +117,30 @@ module slot_timer
   always_comb begin
     gap_start   = distance_first_q ? 8'd144 : gap;
     gap_next    = (distance_used_q && distance_q < gap_start) ? distance_q : gap_start;
-    pick_better = distance_last_q && from_usable_q && (!pick_ok || gap_next > best);
+    // Compare each distance with the best gap as it comes, not the minimum at
+    // the end, to keep the two compares off one path. The best gap holds from
+    // the first distance of a trailer to its last.
+    above_next  = (distance_first_q ? best < 8'd144 : above) &&
+                  (!distance_used_q || distance_q > best);
+    pick_better = distance_last_q && from_usable_q && (!pick_ok || above_next);
     search_end  = search_on && search_link == 2'd3 && search_step == 3'd4;
   end
 
   // Count the timer, apply shifts and aligns
   logic [3:0] quiet;
   logic [8:0] shifted;
+  logic       shift_wraps;
 
   assign shifted = 9'(slot_pos) + 9'd1 + 9'(cmd_shift);
+
+  // Test the wrap past 143 (144 is 128 + 16) on the bits of the sum. Written
+  // as a compare, it shares a carry chain with the subtraction and delays the
+  // event adder.
+  assign shift_wraps = shifted[8] || (shifted[7] && shifted[6:4] != 3'd0);
+
+  if (TX_SLOT != 144) begin : g_slot_check
+    $error("slot_timer: the wrap test assumes a slot of 144 cycles");
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -157,8 +173,10 @@ module slot_timer
 
       // Advance by the shift as if counting
       if (cmd_valid && !cmd_align) begin
-        slot_pos   <= (shifted >= 9'(TX_SLOT)) ? 8'(shifted - 9'(TX_SLOT)) : 8'(shifted);
-        slot_event <= slot_event + cmd_event_add + 8'(shifted >= 9'(TX_SLOT));
+        // Add 112 in place of subtracting 144, which gives the same 8 bits
+        // and 12 fewer LUT positions out of yosys.
+        slot_pos   <= shift_wraps ? 8'(shifted) + 8'd112 : 8'(shifted);
+        slot_event <= slot_event + cmd_event_add + 8'(shift_wraps);
         epoch      <= ~epoch;
         quiet      <= 4'(QUIET);
       end
@@ -254,7 +272,8 @@ module slot_timer
     from_usable_q    <= from_usable;
     from_link_q      <= search_link;
 
-    gap <= gap_next;
+    gap   <= gap_next;
+    above <= above_next;
     if (pick_better) begin
       best <= gap_next;
       pick <= from_link_q;

@@ -291,6 +291,17 @@ module tb_slot_timer;
     end
     check_copy("after shift across the wrap");
 
+    // Shift by the largest value late in the slot, where the sum passes 255
+    @(posedge tx_clk iff slot_pos == 8'd140);
+    begin
+      logic [7:0] e0;
+      e0 = slot_event;
+      send_cmd(1'b0, 8'd143, 8'd0, 4'b0000);
+      check(slot_pos == 8'((141 + 1 + 143) % 144), $sformatf("shift 143 from 141 lands on %0d", slot_pos));
+      check(slot_event == e0 + 8'd1, "shift 143 from 141 counts one event");
+    end
+    check_copy("after the largest shift");
+
     // A shift that lands just before position 0 sends no marker until the
     // slow epoch has reached the copy
     @(posedge tx_clk iff slot_pos == 8'd60);

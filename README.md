@@ -76,7 +76,7 @@ change only run records and documents.
 | SRAM playback in place of the links | played events close and leave with their recorded sectors, every link clock stopped; at the image's pins a loop loaded over the register bus plays exact tracks, and the live events after it are exact | `runs/tb-playback.md`, `runs/tb-event-building-defects.md`, CI |
 | Every external interface has a timing budget with its assumed figures marked | 15 margins pass, 36 of 49 figures assumed | `runs/io-budget.md`, CI |
 | Unit timing a third above the processing clock (120 MHz) | scan 143.4 to 156.4, fit 130.5 to 137.2, scorer 127.4 to 131.5, conversion 158.1 to 160.8, sorter 139.0 to 146.5, register block 130.1 to 142.1 MHz | `runs/ooc-scan-area.md`, `runs/ooc-fit-r5.md`, `runs/ooc-scorer-area2.md`, `runs/ooc-rx-convert-area.md`, `runs/ooc-sorter-timer-area.md`, `runs/ooc-host-area.md` |
-| Other units a third above their clocks | frame former 169.2 and 171.2 MHz (160), MAC 183.2 to 212.1 MHz (165), SRAM controller 203.7 and 207.8 MHz on two of three seeds (200) | `runs/ooc-tx-link.md`, `runs/ooc-host-area.md` |
+| Other units a third above their clocks | frame former 169.2 and 171.2 MHz (160), slot timer 171.0 to 179.2 MHz (160), MAC 183.2 to 212.1 MHz (165), SRAM controller 203.7 and 207.8 MHz on two of three seeds (200) | `runs/ooc-tx-link.md`, `runs/ooc-slot-timer-160.md`, `runs/ooc-host-area.md` |
 | Netlist smoke test | the `average` case passes on the synthesized netlist of commit df3b6a2, 51 counters agree | `runs/signoff-1138e92.md` |
 | Clock nets of the netlist each in one domain of the crossing table | 16 clock nets, checked in every pack | `runs/crossing-check-netlist.md`, CI |
 
@@ -114,57 +114,53 @@ change only run records and documents.
    (`runs/io-budget.md`). No top-level case captures a link, so the capture
    taps are checked only by lint and synthesis, and the playback cases refuse
    link skews and faults, which their planner does not model.
-6. **Slot timer a third above its clock.** The slot timer reaches 135.8 to
-   149.3 MHz out of context against 160 MHz (120 MHz transmit clock,
-   `runs/ooc-sorter-timer-area.md`); the limit is the phase-shift path into the
-   event-number adder.
-7. **Netlist smoke test, one case.** Only the `average` case runs on the
+6. **Netlist smoke test, one case.** Only the `average` case runs on the
    synthesized netlist (`runs/signoff-1138e92.md`), and the netlist run is
    two-state, so it cannot see an unknown value.
-8. **Coverage from the top level alone** is 89.43%, because the top-level
+7. **Coverage from the top level alone** is 89.43%, because the top-level
    bench drives the register bus through simulation ports and leaves the MAC
    at 31 to 62%. The conversion stays at 60.7% with its unit bench counted,
    because its 44 lines without a hit are the bodies of six functions: four
    are evaluated only at elaboration, and two are called from continuous
    assignments, for which Verilator records no hit (`runs/signoff-1138e92.md`).
-9. **Interface budgets rest on assumed figures, and routed checks.** 36 of
+8. **Interface budgets rest on assumed figures, and routed checks.** 36 of
    the 49 figures of `doc/io_timing.rst` are assumed, among them the centered
    receive window with the new input delay cells and the compensation of the
    bridge mode on link 1. The RGMII receive setup has +0.095 ns only while the
    primary clock insertion stays above 0.905 ns. The hold check
    (`runs/hold-check-first.md`) and the routed crossing check
    (`runs/crossing-check-first.md`) ran only on units placed alone.
-10. **Floorplan not applied.** nextpnr takes no regions from the LPF; the
+9. **Floorplan not applied.** nextpnr takes no regions from the LPF; the
     arrangement in `doc/floorplan.rst` is a plan.
-11. **Processing reset relocks every link.** A processing reset also resets the
+10. **Processing reset relocks every link.** A processing reset also resets the
     links' processing side, so the events after it have empty sectors until the
     links relock (about 16 slots); the vectors allow this with `either` frames.
     A partial relock in which links lock in different slots has no vector form
     yet.
-12. **Assumptions not checked on hardware.** The bit order of IDDRX2F and
+11. **Assumptions not checked on hardware.** The bit order of IDDRX2F and
     IDDRX1F, the RGMII edge pairing, the delay cells' compensation and the
     event generator's candidate shapes are assumptions of the simulation
     models, which treat the delay cell as a wire.
-13. **MAC during a processing reset.** An entry that the register block has
+12. **MAC during a processing reset.** An entry that the register block has
     taken just before the reset may take effect although its response says
     refused (`doc/spec/mac.rst`).
-14. **SRAM access right after a reset.** The SRAM registers refuse requests
+13. **SRAM access right after a reset.** The SRAM registers refuse requests
     until the fifth processing cycle after both resets end
     (`doc/spec/sram.rst`); the unit bench checks that the first-cycle access
     is refused and the fifth is taken.
-15. **Hand-placed carry cells.** The fit engine, the conversion and the scorer
+14. **Hand-placed carry cells.** The fit engine, the conversion and the scorer
     instantiate carry cells and LUTs by hand. Their RTL simulations take a
     behavioural form, so only the netlist simulations in their unit runs check
     the cells. In the fit engine, comparators built this way passed the RTL
     runs and failed the netlist run for a reason not found, so they are left to
     synthesis (`runs/ooc-fit-r4.md`).
-16. **Beam-spot limit written between stubs of one candidate.** The filter
+15. **Beam-spot limit written between stubs of one candidate.** The filter
     checks each pair with the limit each stub arrived with, and the bit-exact
     model, which takes one value per event, does not follow that case
     (`doc/spec/dispatch.rst`). Tables are written only in the configure state.
-17. **A link that locks after the align command** takes no part in the
+16. **A link that locks after the align command** takes no part in the
     choice. If it is the latest link, its sector can be empty in every event
     until the host aligns again; the interface tells the host to read `LOCK`
     before and after the align (`doc/clocks_and_resets.rst`).
-18. **Design-level planted faults outside CI.** `tb/top/selftest/plant_design.sh`
+17. **Design-level planted faults outside CI.** `tb/top/selftest/plant_design.sh`
     catches its 7 faults (commit a5ff380) but is not part of `make test`.
