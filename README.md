@@ -53,7 +53,7 @@ when the content of their inputs changes.
 Every figure below names its run record in `runs/`, and each record names the
 commit or tree it was made on. The CI figures (lint, model tests, pins,
 interface budget, unit benches, top-level cases, packing, planted faults) are
-from the CI run on commit df3b6a2 (`runs/ci-df3b6a2.md`); the commits after it
+from the CI run on commit a4ae1e1 (`runs/ci-a4ae1e1.md`); the commits after it
 change only run records and documents.
 
 ### Met
@@ -65,7 +65,7 @@ change only run records and documents.
 | Fit and scorer load under 75% | 55.8% each | `runs/models-efficiency.md` |
 | Host protocol model-checked before the MAC RTL | rules pass, three earlier rule sets fail | `runs/murphi.md` |
 | Pins on the device's balls, LVDS on A/B pairs, clocks on their pins, every LVDS input terminated on the die (`DIFFRESISTOR=100`), frozen | `make pins` passes, 139 ports, 29 inputs terminated | `runs/pins-check.md`, CI |
-| The whole image packs for the LFE5U-85F | 83,161 of 83,640 LUT positions (99.4%), 203 of 208 block RAMs, 148 of 156 multipliers | `runs/ci-df3b6a2.md` |
+| The whole image packs for the LFE5U-85F | 83,114 of 83,640 LUT positions (99.4%), 203 of 208 block RAMs, 148 of 156 multipliers | `runs/ci-a4ae1e1.md` |
 | Relock within 100 µs of a 10 µs clock stop, no stale stub | 9.3 µs at the pins; case `clock_stop` passes in CI | `runs/tb-ci-third.md`, `runs/ooc-rx.md`, CI |
 | Output frame 456 to 600 transmit cycles after the last input word | every frame of the CI cases and of 2,995 rate slots | CI, `runs/signoff-1138e92.md` |
 | Top-level CI cases at the pins | 19 of 19 pass, every frame exact, among them wrongly numbered frames, a bad frame before an align, 264 dropped stubs an event, link and processing resets with exact lock counts, a table write just before a reset, and playback started and ended in the middle of a candidate | CI, `runs/tb-event-building-defects.md` |
